@@ -440,7 +440,13 @@ class Scheduler:
         if self.state[page] != SPILLING:
             raise RuntimeError(f"page {page} acknowledged while {self.state[page]}")
 
-        # an aborted page goes back to free whatever its responses were
+        if write_error:
+            self.write_errors += 1
+        else:
+            self.spilled += 1
+
+        # Count an aborted page's responses like any other, then free it, because its
+        # zero-filled data is never delivered.
         if self.aborted[page]:
             self.aborted[page] = False
             self.state[page] = FREE
@@ -449,10 +455,6 @@ class Scheduler:
 
         self.state[page] = SPILLED
         self.write_error[page] = write_error
-        if write_error:
-            self.write_errors += 1
-        else:
-            self.spilled += 1
 
     def release(self, group):
         self.groups[group].released = True

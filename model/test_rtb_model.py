@@ -388,6 +388,7 @@ class Admission(unittest.TestCase):
             scheduler.spill_done(page)
         self.assertEqual(scheduler.group_status(3)["present"], 0xFFFF & ~(1 << 2))
         self.assertIsNone(scheduler.next_fill())
+        self.assertEqual(scheduler.spilled, 16)
         self.assertEqual(scheduler.header(50, 61), rtb.ACCEPT)
         scheduler.spill_done(50)
         self.assertEqual(len(fill_all(scheduler)), 16)

@@ -1,0 +1,455 @@
+Ponderosa-RTB specification
+===========================
+
+Ponderosa-RTB is the foggy-fine retention buffer of a DRAM-less QLC SSD
+controller. A QLC wordline is programmed twice, and the fine pass of wordline
+*n* follows the foggy pass of wordline *n+2*, so every foggy page must be kept
+until its fine program. The block takes each foggy page from the write-path
+sequencer, compresses it losslessly in 4 KB chunks, writes it to the host memory
+buffer (HMB) through a 256-bit AXI4 master, and reads it back, earliest deadline
+first, ahead of the die's fine program. The scrambler and LDPC encoder come after
+the block and regenerate identical codewords, so the block stores plain page
+data. The NoC encrypts HMB traffic, so the block does not.
+
+The block is one flat level, ``rtb``, in ASAP7. Its core clock runs at 1.1 GHz at
+the slow corner (SS, 0.63 V, 100 C) in full-rate mode. It holds about 80,000
+cells with four lanes each way, and 18 SRAMs. What is seen at its ports and
+registers is specified in the interface document.
+
+Data flow
+---------
+
+The spill path carries foggy pages through the north half of the outline, from
+west to east::
+
+    wp_in -> input FIFO -> ingress -> compression lanes -> packer
+          -> staging spill ring -> AXI write -> HMB
+
+The fill path carries them back through the south half, from east to west::
+
+    HMB -> AXI read -> staging fill ring -> unpacker -> decompression lanes
+        -> egress -> output FIFO -> wp_out
+
+The read-return bus of the flash channels (``rr_in`` to ``rr_out``, 512 data
+bits and 32 sideband bits) crosses the middle from west to east through exactly
+two flop stages on nfi_clk. It has no other connection to the design, and both
+neighbours' timing assumes that latency.
+
+Pages and groups
+----------------
+
+A page is 16 KB, 512 beats of 256 bits or 2,048 words of 64 bits. Its 9-bit
+index is ``{die[3:0], slot, plane[1:0], page[1:0]}``, so the block holds 512
+pages (16 dies, two wordline slots, four planes, four pages). The 16 pages of one
+die and slot form a group (``page[8:4]``), and they share one 16-bit deadline in
+the sequencer's time base. The scheduler keeps 32 group deadlines and compares
+them modulo 2^16.
+
+Chunk format
+------------
+
+A page is compressed as four independent chunks of 512 words (chunk *c* holds
+words 512\ *c* to 512\ *c* + 511). The parameter ``LANES`` (4 planned, 2 to 5
+accepted) sets the lane count. Lane *l* takes words ``LANES*k + l`` of a chunk,
+so group *k* holds ``n = min(LANES, 512 - LANES*k)`` words. With three or five
+lanes the last group of a chunk holds only the two words that exist.
+
+Each lane keeps its own dictionary of 16 entries of 64 bits, with a valid bit
+each and a replacement pointer. All entries are invalid and the pointer is 0 at
+the start of every chunk, so every chunk decodes alone. Each word gets the first
+code in this table that applies:
+
+============= ===== ========================================= ====== ==============
+Code          Tag   Payload                                   Bits   Dictionary
+============= ===== ========================================= ====== ==============
+zero          00    none                                      2      unchanged
+full match    01    entry index [3:0]                         6      unchanged
+partial match 10    ``{word[15:0], index[3:0]}``              22     word pushed
+literal       11    ``word[63:0]``                            66     word pushed
+============= ===== ========================================= ====== ==============
+
+A full match compares all 64 bits with every valid entry, and a partial match
+compares the upper 48 bits. The lowest matching index wins. A push writes the
+word into the entry at the pointer, sets it valid and advances the pointer by one
+modulo 16, so the oldest entry is replaced.
+
+A group is coded as its tag field (2\ *n* bits, lane 0 in the lowest two bits)
+followed by the payloads of lanes 0 to *n*-1 in lane order. The unpacker reads
+the tag field first, so it knows every payload length before it extracts them.
+The chunk's groups are concatenated without gaps into a bit stream, least
+significant bit first. Stream bit *b* is bit *b* mod 256 of chunk beat *b* div
+256. The last beat is padded with zeros, and the chunk's stored length is the
+number of beats, 1 to 132.
+
+A literal word costs 66 bits, so the worst chunk is 512 x 66 = 33,792 bits,
+exactly 132 beats at every lane count. Compressed data can thus be 3.1% larger
+than raw data, and every size below allows for that. A group holds 8 to 264 bits
+at four lanes and up to 330 bits at five, so the packer can complete two beats in
+one cycle and the unpacker can consume two.
+
+The unpacker takes exactly the stored length from the fill ring, whatever the
+data holds, so a bad chunk never misaligns the next one. A chunk fails with a
+format error when one of its groups would end past the stored length, or when the
+stored length is 0 or over 132. The failing group's words and every later word of
+that chunk are delivered as zero, and the rest of the chunk's beats are consumed.
+A chunk that came back with a read error is decoded as received. A code that
+names an entry not yet written in the chunk cannot come from the packer, and its
+word is undefined (the entry's stale content). It is not reported.
+
+The reference model in ``model/rtb_model.py`` implements this format at every
+lane count, and ``model/gen_cases.py`` writes the vectors in
+``tests/cases/format``.
+
+Host memory layout
+------------------
+
+The HMB window is 16 MB, aligned to 16 MB at ``HMB_BASE``. Every page has a
+32 KB slot and every chunk an 8 KB slot, so page *p* chunk *c* starts at
+``HMB_BASE + p*32768 + c*8192``. A chunk of *L* beats is moved in
+ceil(*L*/16) INCR bursts of 32-byte beats. Burst *b* carries beats 16\ *b* to
+16\ *b* + 15 (fewer in the last) and starts 512\ *b* bytes after the chunk, so no
+burst crosses a 4 KB boundary. The largest chunk (132 beats, 4,224 bytes) uses
+just over half of its slot.
+
+Each page has a 64-bit descriptor that holds its state (free, spilling, spilled,
+filling or error), its four chunk lengths (8 bits each) and its error flags. The
+two descriptor SRAMs hold 256 descriptors each.
+
+Units
+-----
+
+Every unit below runs on core_clk unless the table says otherwise. SRAMs, clock
+gates, synchronizers and clock muxes sit behind the wrappers ``rtb_sram_sp``,
+``rtb_sram_2clk``, ``rtb_clock_gate`` and ``rtb_sync``.
+
+================== ============================================ ===================== ====================================================================== =======
+Unit               Module                                       Clock                 Work                                                                   Cells
+================== ============================================ ===================== ====================================================================== =======
+Input FIFO         ``rtb_async_fifo``                           nfi_clk to core_clk   64 x 256 bits in four two-clock SRAMs, Gray pointers, header flags     800
+Ingress            ``rtb_ingress``                              core_clk              header parse, page admission, word distribution to the lanes           1,500
+Compression lane   ``rtb_comp_lane`` (one per lane)             core_clk              compare, code select and dictionary update in one cycle                5,500
+Packer             ``rtb_packer``                               core_clk              group assembly, bit packing into beats, chunk length                   6,000
+Staging crossbar   ``rtb_staging``                              core_clk              8 banks, 4 beat ports, per-quad arbitration, both rings                5,000
+AXI master         ``rtb_axi_master``                           core_clk              write and read bursts, responses and errors                            2,700
+Scheduler          ``rtb_scheduler``                            core_clk              descriptors, group state and deadlines, fill choice                    3,500
+Unpacker           ``rtb_unpacker``                             core_clk              bit window, tag decode, payload extraction for all lanes               6,500
+Decompression lane ``rtb_decomp_lane`` (one per lane)           core_clk              dictionary read, word rebuild and update in one cycle                  4,000
+Egress             ``rtb_egress``                               core_clk              header and data beats for the output FIFO                              1,200
+Output FIFO        ``rtb_async_fifo``                           core_clk to nfi_clk   as the input FIFO                                                      800
+Pass-through       ``rtb_passthrough``                          nfi_clk               two registered stages of 544 bits without reset                        1,200
+Registers          ``rtb_apb_regs``, ``rtb_core_regs``          pclk, core_clk        APB slave, run control, configuration, interrupts, counters            1,500
+Clock and reset    ``rtb_clock_mux``, ``rtb_reset_sync``        all                   glitch-free core clock mux, test muxes, reset synchronizers            200
+================== ============================================ ===================== ====================================================================== =======
+
+The lane figures are per lane. With four lanes the estimates add up to about 69,000 cells before scan. Trial
+synthesis sets ``LANES`` to come nearest 80,000. Each lane's dictionary entries
+are written under a clock gate, one entry per push.
+
+Memories
+--------
+
+================ ===== ======================= ===================== =========================
+Use              Count Macro                   Size (um)             Clocks
+================ ===== ======================= ===================== =========================
+Staging banks    8     ``fakeram_256x64``      16.72 x 42            core_clk
+Descriptors      2     ``fakeram_256x64``      16.72 x 42            core_clk
+Input FIFO       4     ``fakeregfile_64x64``   8.36 x 28             write nfi_clk, read core_clk
+Output FIFO      4     ``fakeregfile_64x64``   8.36 x 28             write core_clk, read nfi_clk
+================ ===== ======================= ===================== =========================
+
+The PDK provides these SRAMs with typical timing views only. Sign-off derates
+them by 10%, and every timing and power figure that rests on them is an estimate.
+The single-port SRAM gives its read data 218 ps (typical) after the clock. The
+PDK's Verilog model of the two-clock register file has the wrong ports, and its
+model of the single-port SRAM ORs each write into the old word and reads X while
+disabled. The project therefore has its own models of both in ``macros/``, under
+the macros' names, and every simulation uses them.
+
+Staging
+-------
+
+Staging holds 512 beats (16 KB) in eight banks of 256 x 64 bits. The banks form
+two quads of four, a beat lives in one quad, and bit 0 of the beat address
+selects the quad. The spill ring takes beats 0 to S-1 and the fill ring beats S
+to 511, where S is the active ``SPILL_BEATS`` (256 after reset, 144 to 368 in
+steps of 16, so each ring holds a whole 132-beat chunk).
+
+Four ports share the quads: the packer (write), the AXI write channel (read), the
+AXI read channel (write) and the unpacker (read). Each quad serves one beat a
+cycle. The AXI read port has fixed priority at both quads, because ``axi_rready``
+stays high and a read burst delivers a beat every cycle, alternating quads. The
+other three ports share the remaining slots round-robin and wait on their own
+ready signals, so the AXI write channel can show bubbles. A two-beat skid buffer
+covers the registered grant. A read burst is issued only when the fill ring has
+room for all of it, and a write burst only when all of its beats are, or will be
+in order, in the spill ring.
+
+Staging moves 2 beats (8 words) a cycle, and every compressed word crosses it
+twice, so both directions together can carry 4 compressed words a cycle. At the
+full nfi rate in both directions (2.91 raw words a core cycle each way, see
+Throughput) this holds while compressed data is at most 4 / (2 x 2.91) = 69% of
+raw data. Incompressible traffic in both directions at once (103%) is held back to
+4 / (2 x 1.031) = 1.94 words a cycle each way, about two thirds of the nfi rate,
+by the ready signals, and nothing is lost.
+
+Scheduler
+---------
+
+The scheduler keeps the page descriptors in SRAM and the state of the 32 groups
+in flops (deadline, present map, released, filling, fill and read positions), so
+the fill choice needs no SRAM read.
+
+A group moves through these states:
+
+============ ==================================================================
+State        Meaning
+============ ==================================================================
+free         no page of the group is held
+filling in   some pages are present (spilled, or ended by a write error)
+complete     all 16 pages are present
+released     a release beat for the group has been seen (possibly before it
+             is complete)
+ready        complete and released
+filling      chosen for fill, pages being read from the HMB
+delivered    every page pushed into the output FIFO, last page not yet read
+============ ==================================================================
+
+A group's deadline is taken from the first page accepted while none of its pages
+is held. A header for a page whose descriptor is free is accepted, and a header
+for any other page is dropped (DROP). While the page is in a transitional state
+(its group delivered and waiting for ``wp_out`` to read its last page, or an
+aborted page waiting for its write responses), the header waits until the state
+settles and is judged after.
+
+At every page boundary of the fill path the scheduler takes the ready group with
+the earliest deadline and fills its pages in index order. Deadline *a* is before
+*b* when (*a* - *b*) mod 2^16 is at least 2^15. Equal deadlines go to the lower
+group index. The order among ready groups is defined only while their deadlines
+lie less than 2^15 apart. A group once chosen is finished before another is
+chosen. Each page is requested as four chunk reads in chunk order, with the
+lengths from its descriptor.
+
+A page whose write got any BRESP error is marked error. It still counts as
+present, and it is delivered in its turn as a header with the write-error bit and
+512 zero beats, without any read. The group's 16 descriptors are freed together
+once the last beat of its last page has been read at ``wp_out``, which the core
+learns from the output FIFO's read pointer. Freeing takes a few cycles, during
+which a header for one of its pages waits.
+
+An accepted page cut short at the input (an nfi reset, or a new header in the
+middle of the page) is completed with zero words, so every chunk still reaches
+the HMB. It returns to free once its chunks are acknowledged, and the group stays
+incomplete until the page is sent again.
+
+When the core sees an nfi reset, the scheduler makes the fill path discard its
+pages, stops issuing reads, and waits until every page in flight has been
+reported. It then forgets every page not yet read at ``wp_out``, rewinds each
+chosen group to its first unread page, and continues with the oldest chosen group
+first. A core reset loses every page and descriptor. The descriptor memories are
+cleared in at most 256 core cycles after the reset ends, and no header is
+accepted meanwhile.
+
+Clocks and modes
+----------------
+
+=========== ================== ===================== =========== =============
+Clock       Source             Period                Setup       Relation
+                                                     uncertainty
+=========== ================== ===================== =========== =============
+clk_sys     system PLL         0.909 ns              27 ps       asynchronous
+clk_lp      always-on PLL      1.667 ns              50 ps       asynchronous
+core_clk    mux of both        0.909 or 1.667 ns     27 or 50 ps follows source
+axi_aclk    core_clk forwarded as core_clk           as core_clk same as core
+nfi_clk     flash channels     1.25 ns               38 ps       asynchronous
+pclk        APB                10 ns                 300 ps      asynchronous
+scan_clk    tester             10 ns                 300 ps      shift only
+=========== ================== ===================== =========== =============
+
+Hold uncertainty is 8 ps on every clock. The block has three modes on one netlist
+and one layout: ``full`` (core_clk from clk_sys), ``low`` (core_clk from clk_lp,
+because low-power states stop the system PLL) and ``shift`` (every root from
+scan_clk).
+
+The core clock mux stands at the middle of the north edge, next to the clock
+pins. Each leg has a test mux at its input (scan_clk while ``scan_mode`` is
+high), a two-flop select synchronizer on the falling edge of its own clock, and an
+ICG whose test enable is ``scan_mode``. A leg turns on only after it has seen the
+other leg's enable off, and core_clk is the OR of both gated legs, so no pulse is
+shorter than a phase of clk_sys (455 ps). The mux's control flops have no reset
+and settle within three cycles of each source from any power-up state, so
+core_clk keeps running through a core reset. ``core_clk_sel_ack`` comes from the
+clk_lp leg's enable flop.
+
+The NoC's side of the AXI interface must run on the same clock, so core_clk is
+forwarded from the tree near the AXI registers to the east-edge output
+``axi_aclk``, and the AXI budgets count from that pin. nfi_clk and pclk also pass
+through test muxes, so in ``shift`` every flop, the mux's own included, is
+clocked from scan_clk. In ``full`` and ``low`` the constraints define clk_sys,
+clk_lp, nfi_clk and pclk, turn the unused leg off by case analysis on its enable,
+and define core_clk as one generated clock at the mux output and axi_aclk on its
+port. In ``shift`` only scan_clk is defined.
+
+The clock domains meet at the two async FIFOs (Gray pointers into two-flop
+synchronizers, data qualified by them), at the configuration from pclk (written
+only while the core is idle, then static), at the request and acknowledge
+handshake between pclk and core_clk, at the mux's select synchronizers, and at
+the resets.
+
+Resets
+------
+
+Each domain has its own active-low reset input (``rst_core_n``, ``rst_nfi_n``,
+``rst_apb_n``) and a reset synchronizer on its own clock, which asserts at once
+and releases after two clock edges. In ``scan_mode`` the synchronizer passes the
+raw input. The synchronizers and the clock mux's control flops are the only flops
+with an asynchronous reset, and they are not scanned. Every other flop resets
+synchronously, so it can be a scan flop, and dictionary entries and pipeline data
+have no reset. The pass-through stages have no reset, so the read-return bus keeps
+running through a reset of this block.
+
+Each domain also sees the resets of the domains it exchanges data with, through
+plain two-flop synchronizers (the nfi domain sees the core reset, the core domain
+sees the nfi reset, and the pclk domain sees the core reset). Each side of an
+async FIFO is held in reset while either its own reset or its view of the other
+side's reset is asserted. The nfi-side FIFO ports close synchronously on nfi_clk
+when the nfi domain sees the core reset, and they are never gated asynchronously
+by the core reset.
+
+The minimum reset length follows from the slowest of these views, the pclk
+domain's view of a core reset, which must sample the reset on at least one pclk
+edge (10 ns). Every reset input must be held low for at least 50 ns while all
+clocks run. That covers at least four pclk edges, 30 cycles of clk_lp and 40 of
+nfi_clk, so every view is asserted for several cycles of its own clock and every
+pipeline and handshake that it must clear sees it. The effect of each reset,
+alone and together, is specified in the interface document.
+
+Floorplan
+---------
+
+The outline has a 2:1 aspect with its long edges north and south. Its size
+follows from the cell and macro areas at the starting utilization of 62%, which
+counts cells and macros over the core area:
+
+============================================== ================
+Item                                           Area (um²)
+============================================== ================
+10 single-port SRAMs (16.72 x 42 um)           7,022
+8 two-clock register files (8.36 x 28 um)      1,873
+about 18,000 scan flops at 0.36 um² (SDFHx1)   6,560
+about 62,000 other cells at a mean of 0.09 um² 5,580
+Total                                          21,035
+Core area at 62%                               33,930
+============================================== ================
+
+A 2:1 outline of 33,930 um² is about 260 by 130 um. The cell areas are estimates
+until trial synthesis, which fixes the outline.
+
+The west edge takes the FIFO and pass-through input pins (1,063 pins), the east
+edge the AXI4 and pass-through output pins (1,227), and the north edge the
+clocks, mux select, resets, APB and scan (114). The south edge has no signal
+pins. Pins use M4 and M6 on the west and east edges, and M5 and M7 on the north
+edge. At one pin every third track (0.144 um on M4, 0.192 um on M6), a 130 um
+edge holds about 1,580 pins, so the east edge is 78% full.
+
+Macros and regions are placed along the data flow:
+
+* The eight FIFO macros stand in two columns near the west edge, the input FIFO in
+  the north half and the output FIFO in the south half, with their pins toward the
+  core (about 17 by 112 um in all).
+* The compression lanes and the packer lie in the north half, and the
+  decompression lanes and the unpacker in the south half, between the FIFOs and
+  staging.
+* The staging banks stand in two rows of four, one along the north edge and one
+  along the south edge, east of the lanes. The descriptor SRAMs stand at the east
+  end of each row, next to the scheduler and the AXI master. Each row is about 84
+  by 42 um, which leaves a channel of about 46 um between the rows for the
+  crossbar.
+* The pass-through stages are fenced in two narrow columns, stage 1 just east of
+  the FIFO macros and stage 2 near the east edge. The bus runs horizontally on M4
+  and M6, over the macros on M6, with repeaters in the channels between macros.
+* The power grid has M1 rails, straps on M2 to M7 where needed, and a mesh on M8
+  and M9, which carry no signals. Signal routing stops at M7.
+
+Timing budget
+-------------
+
+Every path inside the block gets the period less the setup uncertainty, and 5%
+on-chip variation is applied on top. A port path gets what remains after the
+neighbour's input or output delay:
+
+============================================ ======= =========== ========= ==========
+Path                                         Period  Uncertainty External  Inside
+============================================ ======= =========== ========= ==========
+core_clk register to register, ``full``      909     27          none      882
+core_clk register to register, ``low``       1,667   50          none      1,617
+nfi_clk register to register                 1,250   38          none      1,212
+``wp_in`` and ``wp_out`` ports               1,250   38          500       712
+pass-through pin to its nearest stage        1,250   38          625       587
+pass-through stage 1 to stage 2              1,250   38          none      1,212
+AXI ports from ``axi_aclk``, ``full``        909     27          364       518
+AXI ports from ``axi_aclk``, ``low``         1,667   50          667       950
+APB ports                                    10,000  300         4,000     5,700
+============================================ ======= =========== ========= ==========
+
+All figures are in ps, and the external delays are those of the interface
+document.
+
+Three loops must close in one core cycle (882 ps, or 840 ps after 5% OCV), and
+every other path is registered at its unit's boundary and may be pipelined:
+
+* the dictionary compare, select and update in every compression lane,
+* the unpacker's bit offset, which needs the tag field at the current offset to
+  find the next one (about 1,000 ps in RVT and 650 ps in SLVT, so it needs LVT or
+  SLVT cells),
+* the packer's offset and shift.
+
+All three must fit under the cap of 32% SLVT cells. The SRAM read (218 ps
+typical, 240 ps derated) is registered before the crossbar's outputs cross the
+die.
+
+The clock insertion delay is at most 380 ps from each clock pin, through the mux
+for core_clk, and the skew within core_clk and within nfi_clk is at most 60 ps.
+At SS the mux chain (test mux, ICG and OR) takes about 81 ps in SLVT and 127 ps in
+RVT, so the chain gets at most 85 ps and the tree at most 295 ps. Clock cells are
+SLVT or LVT (about 2% of cells), while flops stay RVT or LVT. Placed timing at
+the slow corner, with scan flops, clock gates, OCV and uncertainty included, must
+come within about 5% of the period before the RTL is frozen.
+
+A mode switch takes at most three cycles of the old source (its select
+synchronizer and ICG) and three of the new one, 3 x 0.909 + 3 x 1.667 = 7.7 ns,
+against the limit of eight clk_lp cycles (13.3 ns).
+
+Throughput
+----------
+
+The nfi port moves one beat (4 words) per nfi_clk cycle, 3.2 G words per second,
+which is 2.91 words per core cycle at 1.1 GHz. Each path takes ``LANES`` words a
+core cycle, so four lanes give 4.4 G words per second in ``full`` and 2.4 in
+``low``. Three lanes are the least that keep up with the nfi port in ``full``
+(3.3 G words per second). In ``low`` the ready signals hold the sequencer back to
+the core's rate.
+
+The testbench's sustained workload runs ``full`` with foggy pages in and fine
+pages out at the same time. Its data mix is 30% zero words, 20% full matches,
+20% partial matches and 30% literals, which compresses to (0.3 x 2 + 0.2 x 6 +
+0.2 x 22 + 0.3 x 66) / 64 = 40.6% of raw data, well under the 69% that staging
+carries. Its AXI slave has a fixed latency of 200 ns (220 core cycles), during
+which the fill path consumes about 2.8 x 0.406 / 4 x 220 = 63 beats, against a
+fill ring of 256. The raw words taken at ``wp_in`` and given at ``wp_out`` per
+core_clk cycle must each reach 2.8 (96% of the nfi rate) over the measured
+window, and the bench reports them as ``bench_spill_words_per_cycle`` and
+``bench_fill_words_per_cycle``.
+
+Open requirements conflict
+--------------------------
+
+The requirements give each die two wordline slots (512 pages), while the fine
+pass of wordline *n* follows the foggy pass of wordline *n+2*. Three wordlines of
+a die are therefore held from the moment the foggy data of wordline *n+2* arrives
+until the fine data of wordline *n* leaves, which needs 768 pages on all 16 dies.
+The block keeps the required 512 pages and does not resolve this. A slot is
+reused only after its whole group has left, and a page for a slot that is not
+free is dropped and reported (DROP, with its page in ``FIRST_ERROR``). You must
+settle this with the customer, either by a third slot per die (768 pages and
+larger descriptor memories) or by a program order that never holds three
+wordlines of a die.

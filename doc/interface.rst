@@ -1,0 +1,407 @@
+Ponderosa-RTB interface
+=======================
+
+The block ``rtb`` connects to five neighbours. The write-path sequencer sends
+foggy pages into ``wp_in`` and takes fine pages from ``wp_out``, both on nfi_clk.
+The flash channels' read-return bus passes through from ``rr_in`` to ``rr_out``.
+The NoC holds the host memory buffer behind a 256-bit AXI4 master, clocked by the
+block's own ``axi_aclk``. The system controller configures and watches the block
+through APB registers on pclk. This document gives everything you can see at
+those ports. The chunk format and the HMB layout are given in the specification
+(sections Chunk format and Host memory layout), and the fill order in its section
+Scheduler.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector. Valid and ready pairs transfer on a
+rising edge of their clock when both are high, and a valid never depends on the
+ready of the same interface.
+
+================== ====== ===== ========== ===================================================
+Port               Dir    Bits  Clock      Use
+================== ====== ===== ========== ===================================================
+clk_sys            in     1                system PLL, 1.1 GHz
+clk_lp             in     1                always-on PLL, 600 MHz
+nfi_clk            in     1                flash channel fabric, 800 MHz
+pclk               in     1                APB clock, 100 MHz
+scan_clk           in     1                tester clock, 100 MHz, shift only
+core_clk_sel       in     1     async      0 runs the core from clk_sys, 1 from clk_lp
+core_clk_sel_ack   out    1     async      source in use (1 = clk_lp)
+rst_core_n         in     1     async      core reset, also ARESETn of the AXI interface
+rst_nfi_n          in     1     async      nfi domain reset
+rst_apb_n          in     1     async      APB domain reset
+scan_mode          in     1     static     1 selects scan_clk for every clock root
+scan_en            in     1     scan_clk   scan shift enable
+scan_in            in     8     scan_clk   scan chain inputs
+scan_out           out    8     scan_clk   scan chain outputs (low until the chains are stitched)
+wp_in_valid        in     1     nfi_clk    input beat valid
+wp_in_ready        out    1     nfi_clk    input beat ready
+wp_in_sop          in     1     nfi_clk    the beat is a header
+wp_in_data         in     256   nfi_clk    header or data beat
+wp_out_valid       out    1     nfi_clk    output beat valid
+wp_out_ready       in     1     nfi_clk    output beat ready
+wp_out_sop         out    1     nfi_clk    the beat is a header
+wp_out_error       out    1     nfi_clk    read or format error, on a page's last beat
+wp_out_data        out    256   nfi_clk    header or data beat
+rr_in_data         in     512   nfi_clk    read-return data
+rr_in_side         in     32    nfi_clk    read-return sideband
+rr_out_data        out    512   nfi_clk    rr_in_data two nfi_clk cycles later
+rr_out_side        out    32    nfi_clk    rr_in_side two nfi_clk cycles later
+axi_aclk           out    1                core_clk forwarded, the AXI clock
+axi_aw*            out          axi_aclk   write address channel (id 4, addr 40, len 8, size 3, burst 2)
+axi_awready        in     1     axi_aclk
+axi_w*             out          axi_aclk   write data channel (data 256, strb 32, last, valid)
+axi_wready         in     1     axi_aclk
+axi_b*             in           axi_aclk   write response channel (id 4, resp 2, valid)
+axi_bready         out    1     axi_aclk
+axi_ar*            out          axi_aclk   read address channel (id 4, addr 40, len 8, size 3, burst 2)
+axi_arready        in     1     axi_aclk
+axi_r*             in           axi_aclk   read data channel (id 4, data 256, resp 2, last, valid)
+axi_rready         out    1     axi_aclk
+apb_psel           in     1     pclk       APB select
+apb_penable        in     1     pclk       APB enable
+apb_pwrite         in     1     pclk       APB write
+apb_paddr          in     12    pclk       byte address
+apb_pwdata         in     32    pclk       write data
+apb_pstrb          in     4     pclk       write byte strobes
+apb_prdata         out    32    pclk       read data
+apb_pready         out    1     pclk       transfer done
+apb_pslverr        out    1     pclk       transfer refused or failed
+apb_irq            out    1     pclk       interrupt, level, high while any enabled status bit is set
+================== ====== ===== ========== ===================================================
+
+Timing at the ports
+-------------------
+
+The clocks are unrelated to each other, except ``axi_aclk``, which is core_clk.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The
+neighbours use the part of each period given here, and the block the rest:
+
+================================= ====== ========== ====================== =================
+Ports                             Edge   Clock      Input and output delay Reference
+================================= ====== ========== ====================== =================
+``wp_in_*``, ``wp_out_*``         west   nfi_clk    500 ps                 port registers
+``rr_in_*``                       west   nfi_clk    625 ps                 port registers
+``rr_out_*``                      east   nfi_clk    625 ps                 port registers
+``axi_*``, ``full``               east   axi_aclk   364 ps                 ``axi_aclk`` pin
+``axi_*``, ``low``                east   axi_aclk   667 ps                 ``axi_aclk`` pin
+``apb_*``                         north  pclk       4 ns                   port registers
+``scan_*``, and all in ``shift``  north  scan_clk   40% of the period      port registers
+================================= ====== ========== ====================== =================
+
+A delay that counts from the port registers counts from the mean arrival of the
+clock there. The clocks, the mux select and acknowledge and the resets sit on the
+north edge and have no delay budget.
+
+Write path input
+----------------
+
+The sequencer sends each foggy page as one header beat (``wp_in_sop`` = 1)
+followed by its 512 data beats. Data beat *k* carries words 4\ *k* to 4\ *k* + 3
+of the page, word *j* of the beat in bits ``[64j+63:64j]``. A header beat holds:
+
+========= ======================================================================
+Bits      Field
+========= ======================================================================
+[8:0]     page index ``{die[3:0], slot, plane[1:0], page[1:0]}``
+[13:12]   kind: 0 page (512 data beats follow), 1 group release (no data
+          follows, ``[8:4]`` names the group and ``[3:0]`` is ignored), 2 and
+          3 reserved
+[31:16]   deadline, for kind 0, in the sequencer's time base
+others    ignored
+========= ======================================================================
+
+The 16 pages of a group (``index[8:4]``) share the deadline of the first page
+accepted while the group holds none. A release beat tells the block that the
+group may be filled once all 16 pages have been written to the HMB. It may come
+before or after the last page.
+
+A page header is accepted when the page's slot is free, and dropped when it is
+not (DROP). The data beats of a dropped page are taken and discarded at full
+rate. Beats are handled in order, and a page header waits at the head of the
+input FIFO while the block is not RUNNING, so ``wp_in_ready`` falls once the FIFO
+is full. A reserved header, or a data beat outside a page, is dropped and
+reported (FRAMING, one event per beat). A header inside a page ends that page.
+If the page was accepted, its missing beats are filled with zero words, it is
+reported (INPUT_ABORT), and its slot becomes free again once its data has been
+written, without being delivered. The new header is then handled as usual.
+
+The input FIFO holds 64 beats. The block takes one beat per nfi_clk cycle in
+``full`` mode as long as the data compresses to at most 69% in both directions
+together. Otherwise, and in ``low`` mode, ``wp_in_ready`` holds the sequencer
+back, and nothing is lost.
+
+Write path output
+-----------------
+
+The block delivers each fine page as one header beat (``wp_out_sop`` = 1)
+followed by 512 data beats, laid out as at the input. The header holds:
+
+========= ======================================================================
+Bits      Field
+========= ======================================================================
+[8:0]     page index
+[12]      write error: the page's HMB write failed, and its 512 data beats are
+          zero
+[31:16]   the group's deadline
+others    0
+========= ======================================================================
+
+``wp_out_error`` is 1 only on the 512th data beat of a page, when any of its
+chunks came back with a read error or failed with a format error, and 0 on every
+other beat. The words of a read-error chunk are decoded as received. The words of
+a format-error chunk are zero from its failing group on (see the specification,
+section Chunk format). A write-error page has no reads, so its
+``wp_out_error`` is 0.
+
+Pages come out group by group. A group is filled once all its 16 pages are
+written and its release has been seen, earliest deadline first, and its pages
+come out in index order. Every page is delivered once, except after an nfi reset
+(see Resets). A page's slot, and those of its whole group, become free once the
+group's last data beat has been read at ``wp_out``.
+
+Read-return pass-through
+------------------------
+
+``rr_out_data`` and ``rr_out_side`` repeat ``rr_in_data`` and ``rr_in_side``
+exactly two nfi_clk cycles later. The two stages have no reset, so the bus keeps
+running through every reset of the block, and it is independent of everything
+else in the block.
+
+AXI4 master
+-----------
+
+The block writes compressed chunks to the HMB and reads them back. Every chunk is
+written with exactly its stored length, and its last beat is padded with zeros.
+The fields that never change are:
+
+================================ ==================================================
+Field                            Value
+================================ ==================================================
+``axi_awid``                     0
+``axi_arid``                     1
+``axi_awsize``, ``axi_arsize``   3'b101 (32 bytes)
+``axi_awburst``, ``axi_arburst`` 2'b01 (INCR)
+``axi_wstrb``                    all ones
+``axi_bready``, ``axi_rready``   1 while the core is out of reset
+================================ ==================================================
+
+Page *p* chunk *c* of *L* beats is written and read as ceil(*L*/16) bursts. Burst
+*b* starts at ``HMB_BASE + p*32768 + c*8192 + b*512`` with ``axi_awlen`` (or
+``axi_arlen``) one less than its beat count (at most 16), and ``axi_wlast`` marks
+its last beat. ``HMB_BASE`` is the active base (``ACTIVE_BASE_*``), so no address
+leaves the 16 MB window. Bursts never cross a 4 KB boundary.
+
+At most 8 write bursts and 8 read bursts are outstanding. The NoC must return
+responses in order within each ID, as AXI requires. A response with
+``axi_bresp`` or ``axi_rresp`` other than OKAY is an error (SLVERR and DECERR
+alike), and so is a response with an unexpected ID or a read burst whose
+``axi_rlast`` is not on its last beat. A write error marks the page, which is
+then delivered as a write-error page (WRITE_ERROR). A read error marks the page's
+last beat with ``wp_out_error`` (READ_ERROR).
+
+``rst_core_n`` is the interface's ARESETn, so the NoC's port must reset with the
+core, and no response from before a core reset may arrive after it.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses, little-endian, on APB with
+byte strobes. ``pstrb`` is honoured on read-write fields. A register in the pclk
+domain answers after one wait state. A core register access crosses into
+core_clk and back, so ``apb_pready`` stays low for a few pclk cycles.
+
+========= =================== ====== ====== ===================================================================================
+Address   Name                Access Domain Fields
+========= =================== ====== ====== ===================================================================================
+0x000     ID                  RO     pclk   0x5254_4201
+0x004     CTRL                WO     core   bit 0 START, bit 1 STOP (see Run control), reads 0
+0x008     STATUS              RO     core   bit 0 RUNNING, bit 1 STOPPED, bit 2 IDLE, [25:16] pages held
+0x010     HMB_BASE_LO         RW     pclk   [31:24] HMB_BASE[31:24], other bits read 0, reset 0
+0x014     HMB_BASE_HI         RW     pclk   [7:0] HMB_BASE[39:32], reset 0
+0x018     SPILL_BEATS         RW     pclk   [9:0] spill ring size in beats, reset 256
+0x020     ACTIVE_BASE_LO      RO     core   active copy of HMB_BASE_LO
+0x024     ACTIVE_BASE_HI      RO     core   active copy of HMB_BASE_HI
+0x028     ACTIVE_SPILL_BEATS  RO     core   active copy of SPILL_BEATS
+0x030     IRQ_STATUS          RW1C   core   bit 0 DROP, 1 WRITE_ERROR, 2 READ_ERROR, 3 FORMAT_ERROR, 4 INPUT_ABORT, 5 FRAMING
+0x034     IRQ_ENABLE          RW     core   same bits, reset 0
+0x038     FIRST_ERROR         RO     core   bit 31 valid, [18:16] kind (bit number in IRQ_STATUS), [8:0] page
+0x040     CNT_SPILLED         RO     core   pages whose four chunks were acknowledged with OKAY
+0x044     CNT_DELIVERED       RO     core   pages whose last beat was read at ``wp_out``
+0x048     CNT_DROPPED         RO     core   page headers dropped (DROP)
+0x04C     CNT_ERRORS          RO     core   events of IRQ_STATUS bits 1 to 5
+0x050     GROUP_SEL           RW     core   [4:0] group shown in GROUP_STATUS and GROUP_DEADLINE, reset 0
+0x054     GROUP_STATUS        RO     core   [15:0] pages present, bit 16 released, bit 17 filling, bit 18 deadline valid
+0x058     GROUP_DEADLINE      RO     core   [15:0] deadline of the selected group, 0 while not valid
+========= =================== ====== ====== ===================================================================================
+
+``apb_pslverr`` is asserted, and read data is 0, in these cases:
+
+* an address not in the table,
+* a write to HMB_BASE_LO, HMB_BASE_HI or SPILL_BEATS while the core is neither
+  IDLE nor in reset (the write is ignored),
+* a write to SPILL_BEATS whose value, after merging the strobes, is not a multiple
+  of 16 from 144 to 368, so that both rings hold a whole chunk (the write is
+  ignored),
+* an access to a core register while the pclk domain sees the core in reset, or
+  one that is still waiting when the core enters reset.
+
+A write to a read-only register is ignored without an error. The counters are 32
+bits and wrap. A page is present in GROUP_STATUS once it has been written to the
+HMB, with or without a write error. CNT_SPILLED and WRITE_ERROR also count the
+write responses of a page that was cut short. FIRST_ERROR records the kind and
+page of the first event after IRQ_STATUS was last all zero (page 0 for FRAMING),
+and it keeps them until IRQ_STATUS reads all zero again. ``apb_irq`` is the OR of
+IRQ_STATUS and IRQ_ENABLE, through a synchronizer into pclk, so it follows a
+change within three pclk cycles.
+
+Run control
+-----------
+
+The core runs from an active copy of the configuration (``ACTIVE_*``), which is
+loaded from the pclk registers only when it starts from IDLE. A write to CTRL is
+judged against the state before the write, so at most one of START and STOP acts:
+
+=========== ================================ ================================================
+State       STATUS                           Commands
+=========== ================================ ================================================
+IDLE        IDLE = 1                         START loads the active copy and enters RUNNING
+RUNNING     RUNNING = 1                      STOP ends RUNNING, START is ignored
+STOPPED     STOPPED = 1                      START enters RUNNING without reloading
+=========== ================================ ================================================
+
+After STOP the block takes no new page header at ``wp_in`` and starts no new
+fill, and each path finishes the page it is working on. Release beats and the
+write responses of pages already taken are still handled. STATUS keeps RUNNING
+until both paths are idle, then shows STOPPED while any page is held and IDLE
+once none is (a group already in the output FIFO can still be read out and
+freed). The core comes out of reset in IDLE, but STATUS shows IDLE only once the
+descriptors have been cleared, at most 256 core cycles after the reset ends.
+
+To start the block, write HMB_BASE_LO, HMB_BASE_HI and SPILL_BEATS while STATUS
+shows IDLE, then write START. To change the configuration later, write STOP, let
+every held page be delivered until STATUS shows IDLE, write the new values and
+START again.
+
+Resets
+------
+
+Each reset input is active low and asynchronous. It must be held low for at least
+50 ns while every clock runs, and it may be released at any time after that.
+Every valid and ready output is low while the logic behind it is in reset, so no
+transfer completes in the cycle a reset asserts or during it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Outputs
+     - Held low while
+   * - ``wp_in_ready``, ``wp_out_valid``
+     - the nfi domain is in reset, or it sees the core in reset (closed on nfi_clk, one to three nfi_clk cycles after ``rst_core_n`` falls)
+   * - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``
+     - the core is in reset
+   * - ``apb_pready``
+     - the pclk domain is in reset
+
+Each domain leaves reset two edges of its own clock after its input rises, and a
+domain that sees another's reset sees its end two edges of its own clock later
+still. The first transfer after a reset ends is handled as usual.
+
+``rst_core_n`` alone loses every page held, every descriptor and all core
+registers (run state, active configuration, interrupts, FIRST_ERROR, counters and
+GROUP_SEL). The AXI interface is reset with it. The FIFOs are flushed, so a page
+on ``wp_out`` stops part way and a page on ``wp_in`` is lost. The pclk registers
+keep their values, and configuration writes are accepted while the core is in
+reset. After the reset the block is IDLE, and you must configure it and START
+again, and send every page again.
+
+``rst_nfi_n`` alone flushes both FIFOs. The page being taken at ``wp_in`` is cut
+short and reported (INPUT_ABORT) if it was accepted. Pages being filled are
+discarded, and every page not yet fully read at ``wp_out`` is delivered again
+from its header once the reset has ended, starting at the first unread page of
+the group that was chosen first. Pages already read are not repeated. The run
+state, the registers and the pages held otherwise stay as they were.
+
+``rst_apb_n`` alone returns HMB_BASE and SPILL_BEATS to their reset values and
+ends any APB transfer in progress. The core keeps running with its active copy of
+the configuration, so no page and no address is affected.
+
+Resets asserted together have the effects of each. After all three the block is
+IDLE with the configuration at its reset values.
+
+Allow three pclk cycles after ``rst_core_n`` rises before you access a core
+register, because the pclk domain sees the end of the core reset two pclk edges
+after its own synchronizer. An access before then gets ``apb_pslverr``.
+
+Mode switching
+--------------
+
+``core_clk_sel`` selects the core clock source, and ``core_clk_sel_ack`` shows
+the source in use once the switch is complete, within eight clk_lp cycles
+(13.3 ns). Change ``core_clk_sel`` only while both sources run, and do not change
+it again until the acknowledge has followed. Stop the system PLL only after the
+acknowledge shows clk_lp. No core_clk or ``axi_aclk`` pulse is ever shorter than
+a phase of clk_sys (455 ps), and a switch under traffic loses or repeats no word.
+The mux has no reset, so you can switch while the core is in reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Header for a page whose slot is not free
+     - Dropped with its data beats. DROP is set, CNT_DROPPED counts it, and FIRST_ERROR names the page if it is the first error.
+   * - Header for a page whose group waits for ``wp_out`` to read its last page, or for a cut-short page not yet acknowledged
+     - The header waits at ``wp_in`` until the group's last page has been read (or the cut page acknowledged) and the slot is free, and it is then accepted. This covers a header that arrives right after its group has left.
+   * - Header for a page of a group still being filled
+     - Dropped, because the slot is not free.
+   * - Later pages of a group with another deadline
+     - Accepted, and the group keeps the first page's deadline.
+   * - Release before the group is complete
+     - Kept, and the group is filled once it is complete.
+   * - Release after the group is complete
+     - The group becomes ready at once.
+   * - Release for a group that is being filled or waits for ``wp_out``
+     - No effect, because the flag is cleared when the group is freed.
+   * - Two ready groups with equal deadlines
+     - The lower group index is filled first.
+   * - Ready groups with deadlines 2^15 or more apart
+     - The order between them is free.
+   * - A group becomes ready while another is being filled
+     - The group being filled is finished first.
+   * - Configuration write while not IDLE
+     - Ignored with PSLVERR. The active copy never changes while the core runs.
+   * - Configuration write in the first pclk cycles after START
+     - May be accepted, because the pclk domain sees IDLE end up to three pclk cycles late. The active copy is already loaded, so the value takes effect at the next START from IDLE.
+   * - START and STOP in one write
+     - Judged against the state before the write, so only the command that applies to that state acts.
+   * - START while a STOP is still draining
+     - Ignored, because STATUS still shows RUNNING. Wait for STOPPED, then write START.
+   * - STOP while STOPPED or IDLE
+     - Ignored.
+   * - Two error events in one cycle
+     - Both IRQ_STATUS bits are set, CNT_ERRORS counts both, and FIRST_ERROR takes the lower kind number.
+   * - Event in the cycle of an IRQ_STATUS write that clears its bit
+     - The event wins and its bit stays set. If the write cleared every other bit, IRQ_STATUS is still not zero, so FIRST_ERROR keeps the earlier error until you clear again.
+   * - Read error and format error in one page
+     - One ``wp_out_error``, and READ_ERROR and FORMAT_ERROR each once.
+   * - Write error on a page that was cut short
+     - WRITE_ERROR is reported, and the page is freed like any cut page.
+   * - Write error on one page of a group
+     - The other 15 pages are delivered normally, and the group is freed.
+   * - Staging ports that want the same bank quad
+     - The AXI read port goes first, and the packer, the AXI write port and the unpacker share the rest in turn. Only throughput is affected.
+   * - ``wp_out_ready`` held low
+     - The fill path stalls, and no data is lost.
+   * - nfi reset while a page leaves at ``wp_out``
+     - That page is delivered again from its header after the reset.
+   * - Core reset while a core register access waits
+     - The access ends with PSLVERR and read data 0.
+   * - GROUP_SEL written, then GROUP_STATUS read
+     - The read shows the new group.

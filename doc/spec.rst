@@ -41,7 +41,7 @@ Pages and groups
 A page is 16 KB, 512 beats of 256 bits or 2,048 words of 64 bits. Its 9-bit
 index is ``{die[3:0], slot, plane[1:0], page[1:0]}``, so the block holds 512
 pages (16 dies, two wordline slots, four planes, four pages). The 16 pages of one
-die and slot form a group (``page[8:4]``), and they share one 16-bit deadline in
+die and slot form a group (``index[8:4]``), and they share one 16-bit deadline in
 the sequencer's time base. The scheduler keeps 32 group deadlines and compares
 them modulo 2^16.
 

@@ -1,0 +1,37 @@
+# Ponderosa-RTB constraints, scan shift
+
+# tester clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Select the tester clock at every test mux, so scan_clk reaches every root, the core clock
+# mux through both leg gates.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Shift the chains.
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they get twice the variation of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Every port has 40% of the tester period, counted from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set tester_ports [at_mean_arrival scan_clk]
+set_input_delay {*}$tester_ports -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$tester_ports -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$tester_ports -max 4000 [all_outputs]
+set_output_delay {*}$tester_ports -min 0 [all_outputs]

@@ -1,0 +1,10 @@
+# Tool commands of the flow
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | grep -v generated-by | head -1)
+
+# synthesis: one Tcl script, settings from the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# placement and routing: a flow script, run to its end
+ROUTE = laypnr -exit

@@ -1,0 +1,99 @@
+# Flow settings
+
+# kit
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set site asap7sc7p5t
+set vt_tags {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+
+# libraries by corner
+proc kit_libs {corner} {
+  global lib_dir vt_tags vt_names
+  set files {}
+  foreach tag $vt_tags {
+    set vt [dict get $vt_names $tag]
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set corners {ss ff}
+set corner_libs [dict create ss [kit_libs SS] ff [kit_libs FF]]
+
+# The SRAMs have a typical view only, which serves every corner.
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_libs [lmap name $macro_masters { string cat $lib_dir/$name.lib }]
+
+# physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_lefs [lmap name $macro_masters { string cat $lef_dir/$name.lef }]
+set rc_file $platform_dir/setRC.tcl
+set tracks_file $platform_dir/openRoad/make_tracks.tcl
+
+# cells kept out of the netlist
+# DFFHQx4 and DFFLQx4 give Q, while every scan flop gives QN, so they could never be swapped.
+set dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  SDF*
+  DFFHQx4_*
+  DFFLQx4_*
+  DFF*_ASAP7_75t_SL
+  DHL*
+  DLL*
+}
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set tap_cell TAPCELL_ASAP7_75t_R
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# threads
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+} else {
+  set threads 8
+}
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 2.0
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set macro_halo 2.0
+set edge_gap 3.0
+set fifo_west_gap 12.0
+set fifo_channel 10.0
+set bank_channel 8.0
+set east_reserve 36.0
+set fence_density 0.55
+set mux_region {8.0 4.32}
+
+# instance groups
+set staging_pattern *staging*
+set descriptor_pattern *scheduler*
+set stage1_pattern *passthrough*stage1*
+set stage2_pattern *passthrough*stage2*
+set clock_mux_pattern *clock_mux*
+set sync_first_stage_pattern *first_stage*
+
+# scan
+set scan_chains {core_clk 6 nfi_clk 1 pclk 1}
+
+# placement
+set place_density 0.70

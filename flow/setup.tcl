@@ -1,0 +1,37 @@
+# Session setup
+
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $threads
+
+proc read_physical_views {} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+}
+
+proc read_libraries {} {
+  global corners corner_libs macro_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read the sign-off constraints of mode full and free scan_en, so that repair also sees
+# the shift paths into the scan inputs and pads them for hold.
+proc read_constraints {} {
+  global rc_file dont_use
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  source $rc_file
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}

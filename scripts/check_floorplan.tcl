@@ -1,0 +1,301 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+set def_file $::env(DEF_FILE)
+set failures 0
+
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "  ok    $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+# flow settings against the targets
+puts "settings"
+check [expr {abs($utilization - 0.62) < 1e-6}] "starting utilization set to 62% ($utilization)"
+foreach {name range} [list signal $signal_layers clock $clock_layers] {
+  regexp {^M(\d+)-M(\d+)$} $range -> lowest highest
+  check [expr {$lowest >= 1 && $highest <= 7}] "$name layers $range within M1-M7"
+}
+check [expr {$scan_chains eq {core_clk 6 nfi_clk 1 pclk 1}}] "6 chains on core_clk, 1 on nfi_clk, 1 on pclk"
+
+puts "reading $def_file"
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set die [$block getDieArea]
+
+# outline and, before placement, the starting utilization
+puts "outline"
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($ratio - 2.0) <= 0.05}] [format "die %.1f x %.1f um, ratio %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
+set area 0.0
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} continue
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![$master isBlock] && [$inst isPlaced]} { incr placed_cells }
+}
+set fill [expr {100.0 * $area / [microns [$core dx]] / [microns [$core dy]]}]
+if {$placed_cells == 0} {
+  check [expr {abs($fill - 62.0) <= 1.0}] [format "starting utilization %.1f%% (62%% +- 1)" $fill]
+} else {
+  puts [format "  note  utilization after placement %.1f%%" $fill]
+}
+
+# macros: columns of register files by the west edge, staging rows along the north and south
+# edges, descriptor SRAMs at the east ends, pins toward the logic
+puts "macros"
+set fifo_limit [expr {$core_left + 0.2 * ($core_right - $core_left)}]
+set middle [expr {($core_bottom + $core_top) / 2}]
+set rows {north {} south {}}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set x [microns [$box xMin]]
+  set top [microns [$box yMax]]
+  set bottom [microns [$box yMin]]
+  check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed"
+  if {$master eq "fakeregfile_64x64"} {
+    set north [expr {[string match *input_fifo* $name] ? 1 : 0}]
+    set half_ok [expr {$north ? $bottom > $middle : $top < $middle}]
+    check [expr {$x < $fifo_limit && $half_ok && $orient eq "MY"}] \
+      [format "%s at x %.1f, y %.1f-%.1f, %s: west, %s half, pins east" $name $x $bottom $top $orient [expr {$north ? "north" : "south"}]]
+  } else {
+    set row [expr {$bottom > $middle ? "north" : "south"}]
+    set edge_ok [expr {$row eq "north" ? $core_top - $top < 6.0 : $bottom - $core_bottom < 6.0}]
+    check $edge_ok [format "%s along the %s edge (y %.1f-%.1f)" $name $row $bottom $top]
+    dict lappend rows $row [list $x $inst]
+  }
+}
+foreach row {north south} {
+  set entries [lsort -real -index 0 [dict get $rows $row]]
+  set insts [lmap entry $entries { lindex $entry 1 }]
+  check [expr {[llength $insts] == 5}] "$row row has 4 staging banks and a descriptor SRAM"
+  set last [lindex $insts end]
+  check [expr {[string match *scheduler* [$last getName]] && [$last getOrient] eq "MY"}] \
+    "[$last getName] closes the $row row, pins east"
+  # each bank's pin edge (west for R0, east for MY) faces a channel of at least 6 um
+  foreach inst [lrange $insts 0 end-1] {
+    set box [$inst getBBox]
+    set gap 1e9
+    foreach other $insts {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$inst getOrient] eq "MY" && [$other_box xMin] >= [$box xMax]} {
+        set gap [expr {min($gap, [microns [expr {[$other_box xMin] - [$box xMax]}]])}]
+      }
+      if {[$inst getOrient] eq "R0" && [$other_box xMax] <= [$box xMin]} {
+        set gap [expr {min($gap, [microns [expr {[$box xMin] - [$other_box xMax]}]])}]
+      }
+    }
+    check [expr {[$inst getOrient] in {R0 MY} && $gap >= 6.0}] \
+      [format "%s %s, pins face a channel of %.1f um" [$inst getName] [$inst getOrient] $gap]
+  }
+}
+
+# keep-outs: no row and no cell within the halo of a macro
+puts "keep-outs"
+set intruders 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round(($macro_halo - 0.01) * $dbu)}]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} { incr intruders }
+  }
+}
+check [expr {$intruders == 0}] "no placement row within $macro_halo um of a macro ($intruders found)"
+
+# pins: sides and layers
+puts "pins"
+set sides {}
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$x <= [$die xMin] + 1000 ? "west" : $x >= [$die xMax] - 1000 ? "east" : $y >= [$die yMax] - 1000 ? "north" : "south"}]
+  dict incr sides $side
+  if {[regexp {^(wp_in_|wp_out_|rr_in_)} $name]} {
+    set wanted west
+  } elseif {[regexp {^(axi_|rr_out_)} $name]} {
+    set wanted east
+  } else {
+    set wanted north
+  }
+  set layers [expr {$wanted eq "north" ? {M5 M7} : {M4 M6}}]
+  if {$side ne $wanted || $layer ni $layers} { lappend wrong "$name on $side $layer" }
+}
+check [expr {![llength $wrong]}] "every pin on its edge and layer ([dict get $sides west] west, [dict get $sides east] east, [dict get $sides north] north) [lrange $wrong 0 5]"
+check [expr {![dict exists $sides south]}] "no pin on the south edge"
+
+# signal wires stay on M1-M7; M8 and M9 carry only supplies
+puts "layers"
+set high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[scan [[$shape getTechLayer] getName] M%d number] == 1 && $number > 7} { incr high }
+  }
+}
+check [expr {$high == 0}] "no signal wire above M7 ($high found)"
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} { dict set supply_layers [[$shape getTechLayer] getName] 1 }
+    }
+  }
+}
+check [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] "supply mesh on M8 and M9 ([lsort [dict keys $supply_layers]])"
+
+# scan chains, once they are stitched: each from scan_in[i] to scan_out[i] through SI and QN,
+# on one clock domain, and not ending on a synchronizer's first stage
+proc clock_roots {pin} {
+  # the clock ports behind a clock pin, through buffers, gates and the clock mux
+  set found {}
+  set queue [list [$pin getNet]]
+  set seen {}
+  while {[llength $queue] && [dict size $seen] < 200} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] ni {scan_clk scan_mode}} { dict set found [$bterm getName] 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend queue [[$inst findITerm CLK] getNet]
+    } elseif {![regexp {^(DFF|SDF)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend queue [$input getNet] }
+      }
+    }
+  }
+  lsort [dict keys $found]
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+puts "scan: [llength $scan_flops] scan flops"
+if {[llength $scan_flops]} {
+  # every scan enable comes from the scan_en port through buffers and inverter pairs
+  set enables {}
+  foreach inst $scan_flops {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} { dict set enables [$net getName] $net }
+  }
+  set tree_ok 1
+  dict for {name net} $enables {
+    set hops 0
+    while {![llength [$net getBTerms]] && $hops < 32} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$tree_ok} { puts "  note  scan enable passes [[[$driver getInst] getMaster] getName]" }
+        set tree_ok 0
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      incr hops
+    }
+    if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} { set tree_ok 0 }
+  }
+  check $tree_ok "scan enable of every scan flop buffered from scan_en ([dict size $enables] nets)"
+}
+if {$placed_cells == 0} {
+  puts "  note  chains are stitched after the first placement"
+} else {
+set visited 0
+set domains {}
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  set length 0
+  set roots {}
+  set last ""
+  set reached ""
+  # walk back from the scan output through QN and SI, across buffers
+  while {$length < 100000} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { set reached [$bterm getName] } }
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {$last eq ""} { set last [$inst getName] }
+      incr length
+      dict set roots [join [clock_roots [$inst findITerm CLK]] +] 1
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL"} break
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      puts "  note  chain $index passes $master ([$inst getName])"
+      break
+    }
+  }
+  incr visited $length
+  set root_names [dict keys $roots]
+  dict set domains $index $root_names
+  check [expr {$reached eq "scan_in\[$index\]" && $length > 0}] "chain $index: $length flops from $reached"
+  check [expr {[llength $root_names] == 1}] "chain $index on one clock root ($root_names)"
+  check [expr {![string match $sync_first_stage_pattern $last]}] "chain $index ends on $last, no synchronizer first stage"
+}
+check [expr {$visited == [llength $scan_flops]}] "every scan flop in a chain ($visited of [llength $scan_flops])"
+set core_roots [lsort -unique [concat {*}[lmap index {0 1 2 3 4 5} { dict get $domains $index }]]]
+check [expr {$core_roots eq "clk_lp+clk_sys"}] "chains 0 to 5 on the core clock ($core_roots)"
+check [expr {[dict get $domains 6] eq "nfi_clk"}] "chain 6 on nfi_clk"
+check [expr {[dict get $domains 7] eq "pclk"}] "chain 7 on pclk"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
+exit 0

@@ -106,10 +106,9 @@ set_input_delay {*}$apb_ports -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_ports -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_ports -min 0 [get_ports {scan_out[7]}]
 
-# The tester clock reaches only the deselected inputs of the test muxes in this mode, so it
-# gets the budget of the core scan ports.
-set_input_delay {*}$core_ports -max 666.7 [get_ports scan_clk]
-set_input_delay {*}$core_ports -min 0 [get_ports scan_clk]
+# The tester parks scan_clk low outside shift. It reaches only the deselected inputs of the
+# test muxes, which would otherwise carry it as data into clock gating checks there.
+set_case_analysis 0 [get_ports scan_clk]
 
 # The async FIFOs cross through Gray pointers and two-flop synchronizers. Bound each crossing to
 # one nfi_clk period, the shorter one here, so that the pointer bits arrive within one capture

@@ -5,6 +5,8 @@
     "rtl/rtb_sync.sv",
     "rtl/rtb_reset_sync.sv",
     "rtl/rtb_clock_gate.sv",
+    "rtl/rtb_clock_select.sv",
+    "rtl/rtb_clock_or.sv",
     "rtl/rtb_clock_mux.sv",
     "rtl/rtb_sram_sp.sv",
     "rtl/rtb_sram_2clk.sv",

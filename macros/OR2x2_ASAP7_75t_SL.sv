@@ -1,0 +1,10 @@
+// Kit OR cell, simulation model
+module OR2x2_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule

@@ -8,3 +8,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 
 # placement and routing: a flow script, run to its end
 ROUTE = laypnr -exit
+
+# every tool the checks call must be installed
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
+.PHONY: tools-present
+tools-present:
+	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; echo "found: $$command"; done

@@ -63,3 +63,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# project checks, as continuous integration runs them
+.PHONY: check
+check:
+	bash scripts/check_all.sh

@@ -14,3 +14,6 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator signoff python3
 .PHONY: tools-present
 tools-present:
 	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; echo "found: $$command"; done
+
+# simulation through the hook, which takes [--gates] TOP FILE_LIST [+PLUSARG ...]
+SIMULATE = bash tools/simulate.sh

@@ -68,3 +68,11 @@ FORCE:
 .PHONY: check
 check:
 	bash scripts/check_all.sh
+
+# own simulation checks
+SIMCHK ?= build/simchk
+SIM_SEED ?= 1
+
+.PHONY: xcheck
+xcheck:
+	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --out $(SIMCHK)/xcheck --seed $(SIM_SEED)

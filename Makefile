@@ -73,6 +73,16 @@ check:
 SIMCHK ?= build/simchk
 SIM_SEED ?= 1
 
-.PHONY: xcheck
+.PHONY: xcheck scan-netlist scan-flush
 xcheck:
 	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --out $(SIMCHK)/xcheck --seed $(SIM_SEED)
+
+scan-netlist: $(SIMCHK)/placed.v
+
+$(SIMCHK)/placed.v: $(BUILD)/placed.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(BUILD)/placed.odb NETLIST_FILE=$@.new $(ROUTE) scripts/write_netlist.tcl > $(SIMCHK)/write_netlist.log 2>&1 || { tail -20 $(SIMCHK)/write_netlist.log; exit 1; }
+	@mv $@.new $@
+
+scan-flush: $(SIMCHK)/placed.v
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)

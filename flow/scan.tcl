@@ -39,6 +39,30 @@ proc swap_scan_flops {} {
   }
   set others [expr {[llength [all_registers -edge_triggered -cells]] - $count}]
   puts "scan: $count flops swapped, $others registers left out"
+  connect_gate_test_enables
+}
+
+# Synthesis ties the test enable of every clock gate that it infers low. Connect those to
+# scan_mode, as the instantiated gates are, so that every scan flop is clocked in shift.
+proc connect_gate_test_enables {} {
+  global block
+  set scan_mode [[$block findBTerm scan_mode] getNet]
+  set count 0
+  set tied {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_mode} continue
+    if {$net ne "NULL"} {
+      $test_enable disconnect
+      lappend tied $net
+    }
+    $test_enable connect $scan_mode
+    incr count
+  }
+  foreach net [lsort -unique $tied] { remove_dead_logic $net }
+  puts "scan: $count inferred clock gates get scan_mode as test enable"
 }
 
 # Stitch the chains by location: 6 chains over the core_clk flops, one over nfi_clk and one over

@@ -33,6 +33,9 @@ step tools make tools-present
 # reference model
 step model python3 -m unittest discover -s model
 
+# control outputs known after reset, four states
+step xcheck make xcheck
+
 # design description, bench and mutants on the RTL
 step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench}" --out build/signoff/check-function
 
@@ -45,6 +48,9 @@ step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build
 # floorplan, scan and Vt targets
 step floorplan make check-floorplan
 step slvt make check-slvt
+
+# shift through every scan chain of the placed netlist
+step scan make scan-flush
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,32 @@
+# Testbench runs in the four-state simulator
+
+BENCH_DIR ?= build/bench
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# one word per run, with commas for spaces, as design.json lists them
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-4state $(BENCH_DIR)/bench.f
+
+# the design, the macro and cell models, then the bench
+$(BENCH_DIR)/bench.f:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"]))' > $@
+	@ls macros/*.sv >> $@
+	@python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print("\n".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' >> $@
+
+# every run, each ending in BENCH PASS
+bench-4state: $(BENCH_DIR)/bench.f
+	@for run in $(BENCH_RUNS); do \
+	  plusargs=$$(echo $$run | tr ',' ' '); \
+	  name=$$(echo $$run | tr -d '+' | tr '=' '_' | tr ',' '_'); \
+	  echo "bench $$plusargs, seed $(BENCH_SEED)"; \
+	  poppy sim --threads 1 --build-threads 2 --top rtb_tb -f $< --seed $(BENCH_SEED) \
+	    $$plusargs +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if [ "$$(tail -1 $(BENCH_DIR)/$$name.log)" != "BENCH PASS" ]; then \
+	    grep -m 5 "ERROR\|BENCH" $(BENCH_DIR)/$$name.log; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "bench-4state: all runs pass"

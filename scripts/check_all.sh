@@ -37,7 +37,7 @@ step model python3 -m unittest discover -s model
 step xcheck make xcheck
 
 # design description, bench and mutants on the RTL
-step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench}" --out build/signoff/check-function
+step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants}" -j 8 --out build/signoff/check-function
 
 # layout at full size as far as the flow goes
 step layout make "${CHECK_LAYOUT_TARGET:-place}"

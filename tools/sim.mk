@@ -2,6 +2,10 @@
 
 BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
+
+# BENCH_START=random starts every flop of the design from a random value
+BENCH_START ?=
+BENCH_START_OPTIONS := $(if $(filter random,$(BENCH_START)),--two-state=random:$(BENCH_SEED) --two-state-module rtb)
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # one word per run, with commas for spaces, as design.json lists them
@@ -16,17 +20,21 @@ $(BENCH_DIR)/bench.f:
 	@ls macros/*.sv >> $@
 	@python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print("\n".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' >> $@
 
-# every run, each ending in BENCH PASS
+# every run, each ending in BENCH PASS; the failed ones are listed at the end
 bench-4state: $(BENCH_DIR)/bench.f
-	@for run in $(BENCH_RUNS); do \
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
 	  plusargs=$$(echo $$run | tr ',' ' '); \
 	  name=$$(echo $$run | tr -d '+' | tr '=' '_' | tr ',' '_'); \
-	  echo "bench $$plusargs, seed $(BENCH_SEED)"; \
-	  poppy sim --threads 1 --build-threads 2 --top rtb_tb -f $< --seed $(BENCH_SEED) \
+	  poppy sim --threads 1 --build-threads 2 --top rtb_tb -f $< --seed $(BENCH_SEED) $(BENCH_START_OPTIONS) \
 	    $$plusargs +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
-	  if [ "$$(tail -1 $(BENCH_DIR)/$$name.log)" != "BENCH PASS" ]; then \
-	    grep -m 5 "ERROR\|BENCH" $(BENCH_DIR)/$$name.log; \
-	    exit 1; \
+	  if [ "$$(tail -1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then \
+	    echo "pass $$plusargs, seed $(BENCH_SEED) $(BENCH_START)"; \
+	  else \
+	    echo "FAIL $$plusargs, seed $(BENCH_SEED) $(BENCH_START), see $(BENCH_DIR)/$$name.log"; \
+	    grep -m 3 "ERROR" $(BENCH_DIR)/$$name.log; \
+	    failed="$$failed $$name"; \
 	  fi; \
-	done
-	@echo "bench-4state: all runs pass"
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-4state: failed:$$failed"; exit 1; fi; \
+	echo "bench-4state: all runs pass"

@@ -1,5 +1,6 @@
 # Testbench runs in the four-state simulator
 
+SIMULATE ?= bash tools/simulate.sh
 BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
 
@@ -26,7 +27,7 @@ bench-4state: $(BENCH_DIR)/bench.f
 	for run in $(BENCH_RUNS); do \
 	  plusargs=$$(echo $$run | tr ',' ' '); \
 	  name=$$(echo $$run | tr -d '+' | tr '=' '_' | tr ',' '_'); \
-	  poppy sim --threads 1 --build-threads 2 --top rtb_tb -f $< --seed $(BENCH_SEED) $(BENCH_START_OPTIONS) \
+	  $(SIMULATE) rtb_tb $< --seed $(BENCH_SEED) $(BENCH_START_OPTIONS) \
 	    $$plusargs +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  if [ "$$(tail -1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then \
 	    echo "pass $$plusargs, seed $(BENCH_SEED) $(BENCH_START)"; \

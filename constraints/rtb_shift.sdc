@@ -12,6 +12,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift the chains.
 set_case_analysis 1 [get_ports scan_en]
 
+# The AXI clock port carries the tester clock forwarded from the core tree, as in the other modes.
+create_generated_clock -name axi_aclk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports axi_aclk]
+set_clock_uncertainty -setup 300 [get_clocks axi_aclk]
+set_clock_uncertainty -hold 8 [get_clocks axi_aclk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -33,5 +38,6 @@ source /opt/signoff/sdc.tcl
 set tester_ports [at_mean_arrival scan_clk]
 set_input_delay {*}$tester_ports -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$tester_ports -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$tester_ports -max 4000 [all_outputs]
-set_output_delay {*}$tester_ports -min 0 [all_outputs]
+set tester_outputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_outputs] { get_full_name $port }] axi_aclk]]
+set_output_delay {*}$tester_ports -max 4000 $tester_outputs
+set_output_delay {*}$tester_ports -min 0 $tester_outputs

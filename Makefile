@@ -16,11 +16,17 @@ export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 
-.PHONY: synth floorplan place check-floorplan check-slvt clean-flow FORCE
+MODE_SDC_FILES := constraints/rtb_full.sdc constraints/rtb_low.sdc constraints/rtb_shift.sdc
+
+.PHONY: synth floorplan place cts route gds picture check-floorplan check-slvt check-clocks clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/layout.png
 
 # Each stage runs again only when the content of its inputs changes. A stamp holds their
 # checksums and the tool versions, and is rewritten only when those differ.
@@ -51,6 +57,28 @@ $(BUILD)/placed.odb: $(BUILD)/place.inputs
 	$(ROUTE) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -20 $(BUILD)/logs/place.log; exit 1; }
 	@cat $(BUILD)/reports/place_wns.txt
 
+$(BUILD)/cts.inputs: $(BUILD)/placed.odb FORCE
+	$(call stamp,$(BUILD)/placed.odb $(FLOW_COMMON) $(MODE_SDC_FILES) flow/cts.tcl,$(ROUTER_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(ROUTE) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	@grep -h "^clock tree: .*delayed" $(BUILD)/logs/cts.log || true
+	@cat $(BUILD)/reports/cts_wns.txt
+
+$(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(FLOW_COMMON) $(MODE_SDC_FILES) flow/route.tcl,$(ROUTER_VERSION))
+
+$(BUILD)/final.odb: $(BUILD)/route.inputs
+	$(ROUTE) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+	@cat $(BUILD)/reports/route_wns.txt
+
+# GDS merged from the routed DEF and the kit's cell layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(BUILD)/final.def $@
+
+$(BUILD)/layout.png: $(BUILD)/final.gds scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/final.gds $@
+
 # own checks of the placed design
 check-floorplan: $(BUILD)/placed.odb
 	DEF_FILE=$(BUILD)/floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -58,6 +86,20 @@ check-floorplan: $(BUILD)/placed.odb
 
 check-slvt: $(BUILD)/placed.odb
 	python3 scripts/slvt_share.py $(BUILD)/placed.def
+
+# skew and insertion delay after the tree, or after routing with STAGE=final, in four runs at once
+STAGE ?= cts
+CLOCK_RUNS := full-ss full-ff low-ss low-ff
+check-clocks: $(BUILD)/$(STAGE).odb
+	@for run in $(CLOCK_RUNS); do \
+	  DEF_FILE=$(BUILD)/$(STAGE).def MODE=$${run%-*} CORNER=$${run#*-} openroad -exit -no_init scripts/clock_tree.tcl \
+	    > $(BUILD)/logs/clocks_$(STAGE)_$$run.log 2>&1 & \
+	done; wait
+	@failed=0; for run in $(CLOCK_RUNS); do \
+	  log=$(BUILD)/logs/clocks_$(STAGE)_$$run.log; \
+	  grep -h "^reading\|^core_clk\|^nfi_clk\|^pclk\|^  \(ok\|FAIL\)\|axi_aclk\|^clock tree\|rror" $$log; \
+	  grep -q "^clock tree: all checks passed" $$log || failed=1; \
+	done; exit $$failed
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -54,11 +54,13 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
+# Let the placer move each SRAM the last few nanometres that put its pins on the routing
+# tracks, or the router finds no access to them.
 proc place_sram {inst x y orient} {
   global site_width row_height
   set x [snap $x $site_width]
   set y [snap $y $row_height]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -171,8 +173,9 @@ proc fence {name pattern x_left} {
 fence stage1_fence $stage1_pattern [snap [expr {$fifo_right + 2 * $macro_halo}] 0.054]
 set stage2_width [fence stage2_fence $stage2_pattern [snap [expr {$core_right - 8.0}] 0.054]]
 
-# Keep the core clock mux at the middle of the north edge, next to the clock pins: its own
-# cells, the test muxes ahead of the leg gates and the OR after them.
+# Keep the core clock mux near the middle of the north edge, next to the clock pins: its own
+# cells, the test muxes ahead of the leg gates and the OR after them. The middle itself lies
+# over the first staging bank, so the region stands just west of the bank's halo.
 set mux_cells {}
 foreach inst [$block getInsts] {
   if {![string match $clock_mux_pattern [$inst getName]]} continue
@@ -185,7 +188,7 @@ foreach inst [$block getInsts] {
 }
 set mux_cells [lsort -unique $mux_cells]
 lassign $mux_region mux_width mux_height
-set mux_x [snap [expr {($core_left + $core_right - $mux_width) / 2}] $site_width]
+set mux_x [snap [expr {$row_left - 2 * $macro_halo - $mux_width}] $site_width]
 set mux_y [snap [expr {$core_top - $mux_height}] $row_height]
 set region [odb::dbRegion_create $block clock_mux_region]
 $region setRegionType INCLUSIVE

@@ -13,9 +13,8 @@ set_io_pin_constraint -pin_names [port_names {axi_* rr_out_*}] -region right:*
 # north: clocks, mux select, resets, APB and scan
 set_io_pin_constraint -pin_names [port_names {core_clk_sel* rst_* apb_* scan_mode scan_en scan_in* scan_out*}] -region top:*
 
-# Put the clock pins in a window at the middle of the north edge, above the core clock mux.
-set die_box [$block getDieArea]
-set middle [expr {([$die_box xMin] + [$die_box xMax]) / 2.0 / $dbu}]
+# Put the clock pins in a window above the core clock mux.
+set middle [expr {$mux_x + $mux_width / 2.0}]
 set clock_window [format "top:%.2f-%.2f" [expr {$middle - 12.0}] [expr {$middle + 12.0}]]
 set_io_pin_constraint -pin_names {clk_sys clk_lp scan_clk nfi_clk pclk} -region $clock_window
 set_io_pin_constraint -pin_names {clk_sys clk_lp scan_clk nfi_clk pclk} -group -order

@@ -69,6 +69,13 @@ if {[info exists ::env(THREADS)]} {
   set threads 8
 }
 
+# constraints by mode
+set mode_constraints {
+  full constraints/rtb_full.sdc
+  low constraints/rtb_low.sdc
+  shift constraints/rtb_shift.sdc
+}
+
 # floorplan
 set utilization 0.62
 set aspect_ratio 2.0
@@ -97,3 +104,10 @@ set scan_chains {core_clk 6 nfi_clk 1 pclk 1}
 
 # placement
 set place_density 0.70
+
+# Clock wires are timed on M5, which has a third of the resistance that the platform assumes
+# for clock nets.
+set clock_wire_layer M5
+
+# hold slack kept in hand after the tree and after global routing
+set hold_margin 5

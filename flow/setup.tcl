@@ -35,3 +35,34 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
 }
+
+# Read the constraints of every mode, each timed at both corners. A mode gets its scenes before
+# its constraints, so that the port budgets find the mean clock arrival at every corner. Mode
+# full keeps scan_en free, as in read_constraints.
+proc read_modes {} {
+  global corners corner_libs macro_libs mode_constraints rc_file dont_use
+  dict for {mode file} $mode_constraints {
+    if {$mode ne "full"} {
+      set_mode $mode
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $corner_libs $corner] $macro_libs]
+      }
+    }
+    read_sdc -mode $mode $file
+  }
+  set_mode full
+  unset_case_analysis [get_ports scan_en]
+  source $rc_file
+  set_dont_use $dont_use
+}
+
+proc report_scenes {file} {
+  set out [open $file w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $out [format "%-9s setup wns %8.1f tns %10.1f hold wns %8.1f tns %9.1f ps" $name \
+      [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+      [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+  }
+  close $out
+}

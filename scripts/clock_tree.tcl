@@ -1,0 +1,153 @@
+# Clock skew and insertion delay check
+
+source flow/settings.tcl
+set def_file $::env(DEF_FILE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set failures 0
+set skew_limit 60.0
+set insertion_limit 380.0
+set chain_limit 85.0
+set tree_limit 295.0
+
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "  ok    $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+# Read the layout and time it in one mode at one corner. With several corners in one session
+# the generated clocks take the first corner's source latency at every corner.
+puts "reading $def_file in mode $mode at $corner"
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $def_file
+set block [ord::get_db_block]
+foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
+read_sdc [dict get $mode_constraints $mode]
+source $rc_file
+
+# extract routed wires, or estimate them from the placement with clock wires on their layer
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "parasitics: extracted from the routed wires"
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  puts "parasitics: estimated from the placement"
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# run the full search once, so that every pin holds its arrivals
+worst_slack -max
+
+# Return the late arrival in ps of a clock's rising edge at a pin, or nothing.
+proc arrival {pin clock} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      set found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Return {pin latency ...} over the rising-edge flops of a clock. SRAMs and clock gates are left
+# out, since neither is a leaf of the balanced tree.
+proc flop_latencies {clock} {
+  global macro_masters
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set master [get_property [get_property $cell liberty_cell] name]
+    if {$master in $macro_masters || [string match ICG* $master]} continue
+    set time [arrival $pin $clock]
+    if {$time ne ""} { dict set found [get_full_name $pin] $time }
+  }
+  return $found
+}
+
+proc spread {pins} {
+  set ranked [lsort -real -stride 2 -index 1 $pins]
+  list [lindex $ranked 1] [lindex $ranked end] [lindex $ranked 0] [lindex $ranked end-1]
+}
+
+proc mean {pins} {
+  expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
+}
+
+# the core clock through the mux leg of this mode, then the nfi and APB clocks
+set leg [dict get {full clk_sys low clk_lp} $mode]
+set chain [arrival [get_pins u_clock_mux.leg_or.or_cell/Y] core_clk]
+set means {}
+foreach {clock source skew_limited} [list core_clk $leg 1 nfi_clk nfi_clk 1 pclk pclk 0] {
+  puts "$clock from $source"
+  set pins [flop_latencies $clock]
+  if {![dict size $pins]} {
+    check 0 "$clock has no timed flop"
+    continue
+  }
+  lassign [spread $pins] early late first last
+  dict set means $clock [mean $pins]
+  set skew [expr {$late - $early}]
+  check [expr {$late <= $insertion_limit}] [format "%d flops at %.1f to %.1f ps, insertion %.1f ps (at most %.0f)" \
+    [dict size $pins] $early $late $late $insertion_limit]
+  if {$skew_limited} {
+    check [expr {$skew <= $skew_limit}] [format "skew %.1f ps (at most %.0f), from %s to %s" $skew $skew_limit $first $last]
+  } else {
+    puts [format "  note  skew %.1f ps" $skew]
+  }
+  if {$clock ne "core_clk"} continue
+  if {$chain eq ""} {
+    check 0 "$leg does not reach the mux output"
+    continue
+  }
+  check [expr {$chain <= $chain_limit}] [format "mux chain %.1f ps (at most %.0f)" $chain $chain_limit]
+  set tree [expr {$late - $chain}]
+  check [expr {$tree <= $tree_limit}] [format "tree %.1f ps (at most %.0f)" $tree $tree_limit]
+}
+
+# SRAM clock pins and the forwarded AXI clock, against the mean flop latency of their clock
+puts "SRAMs and forwarded clock"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    if {![string match *clk $name]} continue
+    set pin [sta::find_pin "[$inst getName]/$name"]
+    foreach clock {core_clk nfi_clk} {
+      set time [arrival $pin $clock]
+      if {$time eq "" || ![dict exists $means $clock]} continue
+      puts [format "  note  %s/%s %.1f ps, %+.1f ps from the mean of %s" [$inst getName] $name $time \
+        [expr {$time - [dict get $means $clock]}] $clock]
+    }
+  }
+}
+set forwarded [arrival [sta::find_pin axi_aclk] axi_aclk]
+if {$forwarded ne "" && [dict exists $means core_clk]} {
+  puts [format "  note  axi_aclk at its pin %.1f ps, %+.1f ps from the mean of core_clk" $forwarded \
+    [expr {$forwarded - [dict get $means core_clk]}]]
+} else {
+  check 0 "axi_aclk is not reached from core_clk"
+}
+
+if {$failures} {
+  puts "clock tree: $failures checks failed"
+  exit 1
+}
+puts "clock tree: all checks passed"

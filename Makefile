@@ -10,6 +10,7 @@ SDC_FILE := constraints/rtb_full.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE)
 
 include tools/tools.mk
+include tools/sim.mk
 
 export TOP THREADS PLATFORM_DIR SDC_FILE RTL_FILES
 export BUILD_DIR := $(BUILD)

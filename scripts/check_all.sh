@@ -40,10 +40,14 @@ step xcheck make xcheck
 step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants}" -j 8 --out build/signoff/check-function
 
 # layout at full size as far as the flow goes
-step layout make "${CHECK_LAYOUT_TARGET:-place}"
+step layout make "${CHECK_LAYOUT_TARGET:-gds}"
 
 # constraints and taps on the placed design
 step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
+
+# routed design: slack, router DRC, antennas, overflow, clock skew and insertion delay
+step route python3 scripts/check_route.py
+step clocks make check-clocks STAGE=final
 
 # floorplan, scan and Vt targets
 step floorplan make check-floorplan

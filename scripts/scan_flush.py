@@ -25,7 +25,7 @@ BENCH = "tests/sim/rtb_scan_tb.sv"
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H"}
 TEST_ENABLES = {"scan_mode", "scan_en"}

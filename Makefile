@@ -11,6 +11,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE)
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 export TOP THREADS PLATFORM_DIR SDC_FILE RTL_FILES
 export BUILD_DIR := $(BUILD)

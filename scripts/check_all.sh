@@ -56,6 +56,9 @@ step slvt make check-slvt
 # shift through every scan chain of the placed netlist
 step scan make scan-flush
 
+# routed netlist equal to the RTL
+step equiv make equiv
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

@@ -5,8 +5,15 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+opened=0
 failures=()
 mkdir -p build/checks
+
+# a step whose name stands in signoff/pending is a listed miss: its failure is reported, not
+# counted, and a listed step that passes fails so that its row gets removed
+listed() {
+    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
 
 # run one named step, log it, and count the outcome
 step() {
@@ -16,8 +23,18 @@ step() {
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        if listed "$name"; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "   FAIL ($((SECONDS - start)) s): passes but is listed in signoff/pending, remove the row"
+        else
+            passed=$((passed + 1))
+            echo "   pass ($((SECONDS - start)) s)"
+        fi
+    elif listed "$name"; then
+        opened=$((opened + 1))
+        echo "   open ($((SECONDS - start)) s), listed in signoff/pending, last lines of $log:"
+        tail -8 "$log" | sed 's/^/   | /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -57,11 +74,12 @@ step slvt make check-slvt
 step scan make scan-flush
 
 # routed netlist equal to the RTL
-step equiv make equiv
+step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
 fi
-echo "checks: $passed passed, $failed failed"
+echo "checks: $opened open and listed"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

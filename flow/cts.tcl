@@ -15,9 +15,6 @@ set forward [[lindex [[[$block findBTerm axi_aclk] getNet] getITerms] 0] getInst
 set forward_input [$forward findITerm A]
 $forward_input disconnect
 
-# Keep the tester clock net as it is, a short net from its pin to the four test muxes.
-set_dont_touch [get_nets scan_clk]
-
 # Build one tree for each test mux, and one for both legs of the core clock mux. Clock cells
 # are SLVT, so the tree fits its insertion budget.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

@@ -15,6 +15,10 @@ stitch_scan_chains
 # port buffers and electrical repair, which also builds the scan enable tree
 repair_tie_fanout
 buffer_ports -inputs -outputs
+
+# Buffer scan_clk by hand. Port buffering skips it, since mode full parks it by case analysis,
+# but it switches in shift.
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets scan_clk] -buffer_name scan_clk_input -net_name scan_clk_buffered
 estimate_parasitics -placement
 repair_design
 

@@ -10,9 +10,14 @@ set reports $build_dir/reports
 
 # Signals stay on M2 to M7, tree nets on M4 to M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.15
 
-# global route, which stops on any overflow
+# Hold back a quarter of the M2 tracks and a fifth of M3 for pin access, and a tenth above,
+# where no cell pin lies. The detailed router needs no more there.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
+
+# global route, which fails where an edge runs out of real tracks
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # repair setup and hold on the global routes

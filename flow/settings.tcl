@@ -102,8 +102,10 @@ set sync_first_stage_pattern *first_stage*
 # scan
 set scan_chains {core_clk 6 nfi_clk 1 pclk 1}
 
-# placement
-set place_density 0.70
+# Spread the cells as far as the placer takes them. It raises 62% to the least density that
+# it can reach here. At 70% the global route ran about 150 tracks over capacity in the strip
+# between the staging rows.
+set place_density 0.62
 
 # Clock wires are timed on M5, which has a third of the resistance that the platform assumes
 # for clock nets.

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are the worst of the slow
+corner for setup and of the fast corner for hold, in mode full unless noted, from the flow's own
+timing at the stage reached. Area is the cell and macro area that the router reports, with the
+utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Global route overflow
+     - Router violations
+     - Area
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - synthesis
+     - -82 ps (estimate)
+     - -4,020 ps
+     - not timed
+     - not run
+     - not run
+     - 21,953 um2 of cells
+   * - `r02 <r02_first_placement.rst>`_
+     - placement
+     - +25.0 ps (ideal clocks)
+     - 0
+     - not meaningful
+     - not run
+     - not run
+     - 64.8% utilization
+   * - `r03 <r03_clock_tree.rst>`_
+     - clock tree
+     - +9.7 ps
+     - 0
+     - +7.0 ps (every mode)
+     - not run
+     - not run
+     - 25,253 um2, 68%
+   * - `r04 <r04_routing.rst>`_
+     - detailed route, GDS
+     - +17.2 ps (sign-off +33.6 ps on the previous layout)
+     - 0
+     - +8.0 ps (every mode)
+     - 2 tracks, 5 after repair
+     - 0
+     - 25,424 um2, 69%

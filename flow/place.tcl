@@ -19,8 +19,11 @@ buffer_ports -inputs -outputs
 # Buffer scan_clk by hand. Port buffering skips it, since mode full parks it by case analysis,
 # but it switches in shift.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets scan_clk] -buffer_name scan_clk_input -net_name scan_clk_buffered
+
+# Repair slew and load on the nets held by case analysis too. scan_mode, constant in every mode,
+# reaches the test enable of all 625 clock gates and would otherwise keep them on one net.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # second pass with the chains and buffers in place
 global_placement -incremental -timing_driven -density $place_density

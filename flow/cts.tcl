@@ -117,7 +117,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # repair slew and load, setup at the slow corner, then hold at the fast corner
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -20,10 +20,8 @@ buffer_ports -inputs -outputs
 # but it switches in shift.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets scan_clk] -buffer_name scan_clk_input -net_name scan_clk_buffered
 
-# Repair slew and load on the nets held by case analysis too. scan_mode, constant in every mode,
-# reaches the test enable of all 625 clock gates and would otherwise keep them on one net.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 # second pass with the chains and buffers in place
 global_placement -incremental -timing_driven -density $place_density

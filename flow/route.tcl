@@ -23,7 +23,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # repair setup and hold on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -20,12 +20,20 @@ proc read_libraries {} {
   }
 }
 
-# Read the sign-off constraints of mode full and free scan_en, so that repair also sees
-# the shift paths into the scan inputs and pads them for hold.
+# Free scan_en and scan_mode in mode full. Repair then also sees the shift paths into the scan
+# inputs and pads them for hold, and buffers the scan_mode tree to the test enables of all 625
+# clock gates, whose slew it skips while the net is held constant. The test enables of the two
+# mux legs stay low, so that the low-power leg remains closed.
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_pins -hierarchical {*sys_gate.gate_cell/SE *lp_gate.gate_cell/SE}]
+}
+
+# Read the sign-off constraints of mode full.
 proc read_constraints {} {
   global rc_file dont_use
   read_sdc $::env(SDC_FILE)
-  unset_case_analysis [get_ports scan_en]
+  free_scan_controls
   source $rc_file
   set_dont_use $dont_use
 }
@@ -38,7 +46,7 @@ proc save_stage {name} {
 
 # Read the constraints of every mode, each timed at both corners. A mode gets its scenes before
 # its constraints, so that the port budgets find the mean clock arrival at every corner. Mode
-# full keeps scan_en free, as in read_constraints.
+# full frees the scan controls, as in read_constraints.
 proc read_modes {} {
   global corners corner_libs macro_libs mode_constraints rc_file dont_use
   dict for {mode file} $mode_constraints {
@@ -51,7 +59,7 @@ proc read_modes {} {
     read_sdc -mode $mode $file
   }
   set_mode full
-  unset_case_analysis [get_ports scan_en]
+  free_scan_controls
   source $rc_file
   set_dont_use $dont_use
 }

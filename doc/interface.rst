@@ -247,6 +247,11 @@ Address   Name                Access Domain Fields
 * an access to a core register while the pclk domain sees the core in reset, or
   one that is still waiting when the core enters reset.
 
+Software must use word addresses (``apb_paddr[1:0]`` zero). The registers held in
+the pclk domain ignore ``apb_paddr[1:0]``, while a core register access with
+``apb_paddr[1:0]`` not zero is an address not in the table and ends with
+``apb_pslverr``.
+
 A write to a read-only register is ignored without an error. The counters are 32
 bits and wrap. A page is present in GROUP_STATUS once it has been written to the
 HMB, with or without a write error. CNT_SPILLED and WRITE_ERROR also count the

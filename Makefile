@@ -130,3 +130,11 @@ $(SIMCHK)/placed.v: $(BUILD)/placed.odb scripts/write_netlist.tcl
 
 scan-flush: $(SIMCHK)/placed.v
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)
+
+# whole sign-off from a clean build: the layout to GDS, the sign-off command, then the own checks
+SIGNOFF_OUT ?= build/signoff/rtb
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff: gds picture
+	signoff run signoff/rtb.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  CHECK_FUNCTION=lock bash scripts/check_all.sh || status=1; exit $$status

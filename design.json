@@ -33,7 +33,7 @@
     {"port": "clk_lp", "period_ns": 1.66667, "target_ns": 1.66667},
     {"port": "nfi_clk", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -57,7 +57,8 @@
       "+test=reset_apb",
       "+test=reset_min",
       "+test=low_mode",
-      "+test=staging_stress"
+      "+test=staging_stress",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/spec.rst",

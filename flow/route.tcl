@@ -11,14 +11,25 @@ set reports $build_dir/reports
 # Signals stay on M2 to M7, tree nets on M4 to M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Hold back a quarter of the M2 tracks and a fifth of M3 for pin access, and a tenth above,
-# where no cell pin lies. The detailed router needs no more there.
+# Hold back a quarter of the M2 tracks and a fifth of M3 for pin access, a tenth of the
+# vertical M5 and M7, and less of the horizontal M4 and M6. Over the SRAMs M6 is the only
+# horizontal layer, and the via stacks under the M5 straps take M4 tracks every 5.4 um, so the
+# crossings of the FIFO columns and of the staging rows' inner edges overflowed at a tenth.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.10
+
+# Clear the reports of an earlier run. A route without overflow writes none.
+file delete -force {*}[glob -nocomplain $reports/congestion*.rpt]
 
 # global route, which fails where an edge runs out of real tracks
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Keep the report of each global route apart, since each one writes to the same name.
+if {[file exists $reports/congestion.rpt]} { file rename $reports/congestion.rpt $reports/congestion_first.rpt }
 
 # repair setup and hold on the global routes
 estimate_parasitics -global_routing
@@ -28,6 +39,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+if {[file exists $reports/congestion.rpt]} { file rename $reports/congestion.rpt $reports/congestion_repair.rpt }
 report_scenes $reports/groute_wns.txt
 
 # detailed route

@@ -81,6 +81,28 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 $(BUILD)/layout.png: $(BUILD)/final.gds scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/final.gds $@
 
+# Hand-off views of the routed block. Each corner's timing model and SPEF come from a session
+# of their own, with only that corner's libraries loaded.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODES := full low shift
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+.PHONY: views
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+	@for file in $(VIEW_FILES); do \
+	  if [ -s $$file ]; then echo "views: $$file, $$(wc -c < $$file) bytes"; else echo "views: $$file missing or empty"; exit 1; fi; \
+	done
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl $(MODE_SDC_FILES)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	$(ROUTE) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	CORNER=$* $(ROUTE) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
 # own checks of the placed design
 check-floorplan: $(BUILD)/placed.odb
 	DEF_FILE=$(BUILD)/floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl

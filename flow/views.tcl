@@ -1,0 +1,61 @@
+# Hand-off views
+
+source flow/setup.tcl
+set views $build_dir/views
+file mkdir $views
+set top $::env(TOP)
+
+# Build each corner's model in a session with only that corner's libraries loaded. With both
+# loaded, the fast model takes the slow clock-to-output of the ports, which hides hold above.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+
+  # Drop the port drivers from the constraints, so that the model's input arcs leave out a
+  # driver that the parent design times with its own.
+  set sdc_in [open $::env(SDC_FILE)]
+  set model_sdc $build_dir/reports/model_$corner.sdc
+  set sdc_out [open $model_sdc w]
+  foreach line [split [read $sdc_in] "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} { puts $sdc_out $line }
+  }
+  close $sdc_in
+  close $sdc_out
+  read_sdc $model_sdc
+
+  # extracted wires of this corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/${top}_$corner.spef
+  read_spef $views/${top}_$corner.spef
+
+  write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+  puts "views: wrote ${top}_$corner.spef and ${top}_$corner.lib"
+  exit
+}
+
+read_libraries
+read_db $build_dir/final.odb
+
+# abstract and netlist
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
+write_verilog $views/$top.v
+puts "views: wrote $top.lef and $top.v"
+
+# Write the constraints of each mode as read, without the scan controls that the flow frees
+# in mode full for repair.
+set ::clock_tree_built 1
+dict for {mode file} $mode_constraints {
+  if {$mode ne "full"} {
+    set_mode $mode
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $corner_libs $corner] $macro_libs]
+    }
+  }
+  read_sdc -mode $mode $file
+}
+dict for {mode file} $mode_constraints {
+  write_sdc -mode $mode $views/${top}_$mode.sdc
+  puts "views: wrote ${top}_$mode.sdc"
+}

@@ -5,6 +5,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
+import route_log  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/rtb")
 parser.add_argument("--pending", default="signoff/pending")
@@ -25,7 +28,9 @@ opened = []
 
 
 def judge(key, ok, text):
-    if ok:
+    if ok and key in pending:
+        print(f"  ok    {text} (listed as {key} in {pending_file}, which can go)")
+    elif ok:
         print(f"  ok    {text}")
     elif key in pending:
         print(f"  open  {text} (listed as {key})")
@@ -65,11 +70,34 @@ judge("route_drc", markers == 0 and not drc.strip(), f"{markers} router DRC viol
 antenna = need(build / "reports/antenna.txt")
 judge("route_antenna", not antenna.strip(), "no antenna violation")
 
-# global route and every net routed
-print("route: log")
+# final overflow of every global route, the first one and the incremental one after repair
+print("route: global routes")
 log = need(build / "logs/route.log")
-overflow = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", log)
-judge("route_overflow", bool(overflow) and overflow[-1] == "0", f"global route overflow {overflow[-1] if overflow else 'not reported'} tracks")
+routes = route_log.global_routes(log)
+kinds = [kind for kind, _ in routes]
+if kinds[:1] != ["first"] or "incremental" not in kinds:
+    print(f"  FAIL  expected a first and an incremental global route, read {kinds or 'none'}")
+    failures.append("route_report")
+reports = {"first": "congestion_first.rpt", "incremental": "congestion_repair.rpt"}
+for kind, tracks in routes:
+    if tracks is None:
+        print(f"  FAIL  {kind} global route: final overflow not read")
+        failures.append("route_report")
+        continue
+    judge("route_overflow", tracks == 0, f"{kind} global route ends {tracks} tracks over the derated capacity")
+
+    # The router writes a congestion report only where overflow is left, so one that lists
+    # edges after a clean route means the log was misread.
+    report = build / "reports" / reports[kind]
+    listed = 0
+    if report.exists():
+        for capacity, usage in re.findall(r"capacity:(\d+) usage:(\d+)", report.read_text()):
+            listed += int(usage) - int(capacity)
+    if tracks == 0 and listed:
+        print(f"  FAIL  {report} lists {listed} tracks of overflow")
+        failures.append("route_report")
+
+print("route: log")
 unrouted = re.findall(r"(\d+) unrouted nets|DRT-0\d+\].*unrouted", log)
 judge("route_nets", not unrouted, "no unrouted net reported")
 judge("route_files", (build / "final.def").exists() and (build / "final.gds").exists(), "final DEF and GDS written")

@@ -53,8 +53,8 @@ step model python3 -m unittest discover -s model
 # control outputs known after reset, four states
 step xcheck make xcheck
 
-# design description, bench and mutants on the RTL
-step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants}" -j 8 --out build/signoff/check-function
+# design description, bench, mutants and coverage on the RTL
+step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants,coverage}" -j 8 --out build/signoff/check-function
 
 # layout at full size as far as the flow goes
 step layout make "${CHECK_LAYOUT_TARGET:-gds}"

@@ -49,3 +49,11 @@ utilization of the core.
      - 2 tracks, 5 after repair
      - 0
      - 25,424 um2, 69%
+   * - `r05 <r05_route_overflow.rst>`_
+     - detailed route, GDS, views
+     - +11.1 ps
+     - 0
+     - +7.8 ps (every mode)
+     - 0, 0 after repair
+     - 0
+     - 25,159 um2, 68%

@@ -11,13 +11,14 @@ set reports $build_dir/reports
 # Signals stay on M2 to M7, tree nets on M4 to M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Hold back a quarter of the M2 tracks and a fifth of M3 for pin access, a tenth of the
-# vertical M5 and M7, and less of the horizontal M4 and M6. Over the SRAMs M6 is the only
-# horizontal layer, and the via stacks under the M5 straps take M4 tracks every 5.4 um, so the
-# crossings of the FIFO columns and of the staging rows' inner edges overflowed at a tenth.
+# Hold back a quarter of the M2 tracks and a fifth of M3 for pin access, and a tenth of the
+# vertical M5 and M7. Hold back none of the horizontal M4 and M6, which reach no cell pin. Over
+# the SRAMs M6 is the only horizontal layer, and the via stacks under the M5 straps take M4
+# tracks every 5.4 um, so the crossings of the FIFO columns and of the staging rows' inner edges
+# overflowed with a tenth held back, and by up to 4 tracks with 5% on M4.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10

@@ -45,10 +45,9 @@ proc save_stage {name} {
 }
 
 # Read the constraints of every mode, each timed at both corners. A mode gets its scenes before
-# its constraints, so that the port budgets find the mean clock arrival at every corner. Mode
-# full frees the scan controls, as in read_constraints.
-proc read_modes {} {
-  global corners corner_libs macro_libs mode_constraints rc_file dont_use
+# its constraints, so that the port budgets find the mean clock arrival at every corner.
+proc read_mode_constraints {} {
+  global corners corner_libs macro_libs mode_constraints
   dict for {mode file} $mode_constraints {
     if {$mode ne "full"} {
       set_mode $mode
@@ -58,6 +57,12 @@ proc read_modes {} {
     }
     read_sdc -mode $mode $file
   }
+}
+
+# Read every mode, and free the scan controls of mode full as in read_constraints.
+proc read_modes {} {
+  global rc_file dont_use
+  read_mode_constraints
   set_mode full
   free_scan_controls
   source $rc_file

@@ -46,15 +46,7 @@ puts "views: wrote $top.lef and $top.v"
 # Write the constraints of each mode as read, without the scan controls that the flow frees
 # in mode full for repair.
 set ::clock_tree_built 1
-dict for {mode file} $mode_constraints {
-  if {$mode ne "full"} {
-    set_mode $mode
-    foreach corner $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [concat [dict get $corner_libs $corner] $macro_libs]
-    }
-  }
-  read_sdc -mode $mode $file
-}
+read_mode_constraints
 dict for {mode file} $mode_constraints {
   write_sdc -mode $mode $views/${top}_$mode.sdc
   puts "views: wrote ${top}_$mode.sdc"

@@ -12,8 +12,8 @@ Outline and pins
 =============== ============================================================
 Item            Value
 =============== ============================================================
-Die             277.72 x 139.32 um (38,692 um2), long edges north and south
-Core            273.40 x 135.00 um, 62% starting utilization
+Die             277.78 x 139.86 um (38,850 um2), long edges north and south
+Core            273.46 x 135.54 um, 62% starting utilization
 West edge       ``wp_in_*``, ``wp_out_*``, ``rr_in_*`` on M4 and M6
 East edge       ``axi_*`` (``axi_aclk`` included), ``rr_out_*`` on M4 and M6
 North edge      clocks, ``core_clk_sel``, ``core_clk_sel_ack``, resets, ``apb_*``, ``scan_*`` on M5 and M7
@@ -34,13 +34,13 @@ by ``make check-clocks STAGE=final``:
 =================== ============== ============ ==========
 Clock               Sinks          Insertion    Skew
 =================== ============== ============ ==========
-core_clk (clk_sys)  21,966 flops   224.8 ps     35.7 ps
-nfi_clk             1,216 flops    210.6 ps     10.1 ps
-pclk                92 flops       258.9 ps
+core_clk (clk_sys)  21,989 flops   220.8 ps     42.8 ps
+nfi_clk             1,232 flops    194.2 ps     13.8 ps
+pclk                92 flops       258.9 ps     3.5 ps
 =================== ============== ============ ==========
 
 The core clock mux adds 70.4 ps of this insertion at SS. ``axi_aclk`` leaves the east edge
-234.1 ps after ``clk_sys`` at its pin. Time the NoC's AXI registers against ``axi_aclk``, as
+226.2 ps after ``clk_sys`` at its pin. Time the NoC's AXI registers against ``axi_aclk``, as
 the AXI port budgets (364 ps in mode full, 667 ps in mode low) count from that pin.
 
 ``core_clk_sel`` and ``core_clk_sel_ack`` are asynchronous. Stop the system PLL only after
@@ -61,6 +61,15 @@ The constraints of the three modes are in ``constraints/``: ``rtb_full.sdc``,
 ``rtb_low.sdc`` and ``rtb_shift.sdc``. Port budgets count from the mean clock arrival at the
 port registers, except the AXI budgets, which count from ``axi_aclk``. In mode shift every
 root runs from ``scan_clk``, and every port has 40% of its period.
+
+``make views`` writes the hand-off views of the routed block into ``build/rtb/views/``: the LEF
+abstract (``rtb.lef``), the netlist (``rtb.v``), the constraints of each mode as the layout
+read them (``rtb_full.sdc``, ``rtb_low.sdc``, ``rtb_shift.sdc``), and for each corner a timing
+model and the extracted parasitics (``rtb_ss.lib``, ``rtb_ff.lib``, ``rtb_ss.spef``,
+``rtb_ff.spef``). Each timing model is written in a session with only its own corner loaded,
+from constraints without ``set_driving_cell``, so that your own drivers are timed once. The kit
+has one set of extraction rules, so the two SPEF files differ only in the order of a few coupling
+capacitances.
 
 Test
 ----

@@ -68,8 +68,7 @@ read them (``rtb_full.sdc``, ``rtb_low.sdc``, ``rtb_shift.sdc``), and for each c
 model and the extracted parasitics (``rtb_ss.lib``, ``rtb_ff.lib``, ``rtb_ss.spef``,
 ``rtb_ff.spef``). Each timing model is written in a session with only its own corner loaded,
 from constraints without ``set_driving_cell``, so that your own drivers are timed once. The kit
-has one set of extraction rules, so the two SPEF files differ only in the order of a few coupling
-capacitances.
+has one set of extraction rules, so the two SPEF files are nearly the same.
 
 Test
 ----

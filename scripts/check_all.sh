@@ -62,6 +62,9 @@ step layout make "${CHECK_LAYOUT_TARGET:-gds}"
 # constraints and taps on the placed design
 step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
 
+# supply pins and nets of the routed design
+step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
+
 # routed design: slack, router DRC, antennas, overflow, clock skew and insertion delay
 step route python3 scripts/check_route.py
 step clocks make check-clocks STAGE=final

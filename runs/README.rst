@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record in this folder. Slacks are the worst of the slow
 corner for setup and of the fast corner for hold, in mode full unless noted, from the flow's own
 timing at the stage reached. Area is the cell and macro area that the router reports, with the
-utilization of the core.
+utilization of the core. ``signoff.csv`` holds the main figures of the last whole sign-off run and
+is written by ``signoff run signoff/rtb.toml --record``, which later runs compare against it.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +58,19 @@ utilization of the core.
      - 0, 0 after repair
      - 0
      - 25,159 um2, 68%
+   * - `r06 <r06_first_whole_signoff.rst>`_
+     - whole sign-off
+     - +26.1 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off, every mode)
+     - 5, 16 after repair
+     - 0
+     - 24,945 um2, 67.9%
+   * - `r07 <r07_whole_signoff.rst>`_
+     - whole sign-off, frozen RTL
+     - +30.4 ps (sign-off)
+     - 0
+     - +6.3 ps (sign-off, every mode)
+     - 0, 0 after repair
+     - 0
+     - 25,097 um2, 68.2%

@@ -4,46 +4,68 @@ Ponderosa-RTB is the foggy-fine retention buffer of a DRAM-less QLC SSD controll
 each foggy page from the write-path sequencer, compresses it losslessly in 4 KB chunks with
 four dictionary lanes, spills it to the host memory buffer over a 256-bit AXI4 master, and
 prefetches it back, earliest deadline first, before each die's fine program. It is one flat
-level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, about 74,000
-cells after synthesis and 18 SRAMs, and three modes (full, low, shift) on one netlist and
-layout.
+level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 74,206 cells
+after synthesis and 18 SRAMs, and three modes (full, low, shift) on one netlist and layout.
+Because the design is one level, its timing is flat: the sign-off timing of `rtb` is the
+timing of the whole block.
 
 ![Routed layout: FIFO columns on the west, staging rows north and south](doc/layout.png)
 
-The design is routed and merged to GDS, but it is not signed off. No whole sign-off run has
-been made yet, and the RTL is not frozen. Every open item is listed in `signoff/pending`.
+The design is routed, merged to GDS and judged by a whole sign-off run in all three modes at
+SS and FF (run r07, commit d7659f2). It is not signed off: the static IR drop is 8.76% on VDD and 6.94% on VSS against 2%, and the bench run `scan_clock` fails on the routed netlist. Every open item is
+listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit a1bd2be. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit. At the freeze, synthesis gives 74,206 cells with
+12,203 um2 of standard cells and 8,895 um2 of SRAMs (21,098 um2 in all). With the scan flops
+swapped in at the floorplan the cells take 14,083 um2, so 62% starting utilization of cells and
+SRAMs gives a core of 273.46 x 135.54 um (37,065 um2) on the 2:1 outline, and with the 2.16 um
+margin on each side a die of 277.78 x 139.86 um, 38,850 um2. That die area is the goal to add
+to the limits as `die_area_um2`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells at the first synthesis | about 80,000 | 84,835 at 4 lanes (74,185 at 3); 74,095 at 4 lanes once clock gates are inferred | runs/r01, r03 |
-| Starting utilization | 62% | 62.0%, core 273.4 x 135.0 um, die 277.7 x 139.3 um | runs/r04 |
-| SLVT share | at most 32% of cells | 5.5% | runs/r04 |
-| Setup WNS, SS, full | 0 or better | +17.2 ps (router), +33.6 ps (sign-off `slack`, previous layout) | runs/r04 |
-| Setup WNS, SS, low and shift | 0 or better | +247.3 ps and +338.2 ps (router) | runs/r04 |
-| Hold WNS, FF, every mode | 0 or better | +8.0 ps (router), +5.5 ps (sign-off, previous layout) | runs/r04 |
-| Skew within core_clk, nfi_clk | at most 60 ps | 36.4 ps, 15.4 ps at SS | runs/r04 |
-| Insertion delay | at most 380 ps | core_clk 222.1 ps (mux chain 70.4, tree 151.6), nfi_clk 196.0 ps | runs/r04 |
-| Router DRC, antennas | none | 0, 0 | runs/r04 |
-| Global route overflow | none | 2 tracks, 5 after repair buffers (open) | runs/r04 |
+| Cells at the first synthesis | about 80,000 | 84,835 at 4 lanes (74,185 at 3) before clock gates were inferred; 74,206 at the freeze | runs/r01, r03, r07 |
+| Starting utilization | 62% | 62.0%, core 273.46 x 135.54 um, die 277.78 x 139.86 um (38,850 um2); 68.2% after routing | floorplan, sign-off `placement` |
+| SLVT share | at most 32% of cells | 4.4% (3,800 of 86,629 placed cells) | `make check-slvt` |
+| Setup slack, SS | 0 or better | +30.4 ps full, +188.6 ps low, +362.6 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +6.3 ps in every mode | sign-off `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
+| Skew within core_clk, nfi_clk | at most 60 ps | 42.8 ps and 13.8 ps at SS, 28.8 ps and 8.7 ps at FF | `make check-clocks STAGE=final` |
+| Insertion delay | at most 380 ps | core_clk 220.8 ps at SS (mux chain 70.4, tree 150.3), nfi_clk 194.2 ps, pclk 258.9 ps | `make check-clocks STAGE=final` |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire on M8 or M9 | sign-off `routing` |
+| Global route overflow | none | 0 tracks in both global routes | `scripts/check_route.py` |
+| Router DRC, antennas | none | 0 violations; the kit has no antenna rules | sign-off `routing`, `antenna` |
+| DRC and LVS of the GDS | clean | pass, pass (79 of 392 DRC windows) | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 8.76% on VDD, 6.94% on VSS (open) | sign-off `ir` |
+| Power on the workload | none | 174.4 mW at TT, of which 119.4 mW in the SRAMs | sign-off `power` |
 | Sustained throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | bench run `workload` |
-| Mode switch, ten each way | no short pulse, within 8 clk_lp cycles | shortest core clock pulse 454 ps (half of 909 ps at the bench's 1 ps step), longest switch 4.66 ns of 13.34 ns | bench run `mode_switch` |
-| Static IR drop | 2% per rail | not run yet | |
-| Equivalence of the routed netlist | proved | undecided (open) | `make equiv` |
-| DRC and LVS of the GDS | clean | not run yet | |
+| Mode switch, ten each way | no pulse under 455 ps, within 8 clk_lp cycles | shortest axi_aclk pulse 454 ps (half of 909 ps at the bench's 1 ps step), longest switch 4.63 ns of 13.34 ns | bench run `mode_switch` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 96.7% and 85.0% | sign-off `mutants` |
+| Gate-level bench | every run on both netlists | 23 of 24 items (`scan_clock` on the routed netlist fails, open) | sign-off `gatesim` |
+| Equivalence | proved | routed netlist equal to the RTL (2 s and 24 s), sign-off `equiv` and `rtl` pass | `make equiv` |
+| Clock-domain crossings | every crossing listed | pass, 15 of 15 | sign-off `crossings` |
+| Scan | every chain shifts | 8 chains, 23,307 flops flushed | `make scan-flush` |
 
-Layout figures come from run r04 on the flow of commit 68253b4, bench figures from the sign-off bench run on commit c95ea70. Router figures are the flow's own timing on extracted parasitics. Every timing and power
-figure rests on the SRAMs' typical-only views, derated by 10%, and is an estimate.
+Sign-off figures come from run r07 (`signoff run signoff/rtb.toml -j 8 --record`, on commit
+d7659f2), own-script figures from `make check` on the same layout. Every timing and power
+figure rests on the SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make check` | every check that continuous integration runs (`.ci/run` calls it) |
+| `make signoff` | the layout to GDS, the whole sign-off run, then the project's own checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `picture` | the flow stages, each redone when the content of its inputs changes |
+| `make views` | hand-off views of the routed block: LEF, netlist, SDC of each mode, Liberty and SPEF for SS and FF |
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
-| `make xcheck`, `make scan-flush`, `make equiv` | four-state reset check, scan shift through all eight chains, equivalence of the routed netlist |
+| `make xcheck`, `make scan-flush`, `make equiv` | four-state reset check, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
 | `python3 -m unittest discover -s model` | the reference model's own tests |
 
 The project needs the installed sign-off command `signoff`, which judges the design with
@@ -51,7 +73,23 @@ The project needs the installed sign-off command `signoff`, which judges the des
 and routing, simulation and equivalence use the tools listed with their versions in
 `tools/README.rst`, and the open tools Verilator, OpenROAD and KLayout do the rest. Documents
 are in `doc/`: the specification, the interface, the review table and the integration notes.
-Run records and the runs table are in `runs/`.
+Run records, the runs table and `runs/signoff.csv` are in `runs/`.
+
+## Known weaknesses
+
+* Four mutants survive. In a decompression lane, an entry's clock gate with its clock inverted
+  writes the entry half a cycle early with the same data, which no read in that cycle can see.
+  In the scheduler, two mutants (`pushed_last`, `finished_last`) move the moment a waiting header
+  is judged by one core cycle, and the interface fixes no latency at that point. In staging, a
+  lost reset term on `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low.
+* Two crossings are listed with a reason and not verified by the crossings check: the immediate
+  assertion of each synchronized reset into the synchronous resets of its domain, and the clock
+  mux's select gated by the other leg's enable. The bench runs `reset_min` and `mode_switch`
+  test them.
+* Equivalence is proved with scan_mode and scan_en low only. Scan mode rests on the scan flush and
+  the bench run `scan_clock`, which fails on the routed netlist.
+* The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
+  estimate.
 
 ## Open requirements conflict
 

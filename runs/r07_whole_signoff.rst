@@ -18,7 +18,8 @@ failed two:
          fail drop/VSS: 6.9414 % (at most 2), 48.6 mV at u_input_fifo.g_bank[1].memory.memory (18.328, 86.592)
    SIGNOFF FAIL rtb (not signed off): 26 passed; failed: gatesim, ir
 
-Both are listed in ``signoff/pending``.
+Both were listed in ``signoff/pending``. The gate-level failure was a fault of the bench, fixed
+after the run (below).
 
 IR drop
 -------
@@ -39,8 +40,18 @@ Gate simulation in scan mode
 The bench run ``scan_clock`` (scan_mode high, scan_en low, every root on scan_clk) passes on the
 RTL and on the synthesized netlist. On the routed netlist 16 pages are accepted and 64 write
 bursts leave, but GROUP_STATUS never shows the pages present, and the watchdog ends the run.
-Equivalence is proved only with scan_mode low, so this mode rests on simulation alone. The
-cause was not found in this run.
+Equivalence is proved only with scan_mode low, so this mode rests on simulation alone.
+
+Probes in both netlists showed the AXI write responses and their synchronizers stepping on the
+same cycles, and the first divergence at the first admitted page. Synthesis infers 495 clock
+gates (7,530 register bits) from register enables and ties their test enables low, and the
+layout's scan step connects them to ``scan_mode``. With scan_mode high every register behind
+them loads on every edge, the page numbers of the spill path among them, so the group never
+showed present. Silicon would do the same, and the specification promises no data path in
+scan mode, so the bench was at fault. The run now checks only what scan mode promises (register
+access, axi_aclk and apb_pready following scan_clk, the pass-through, and each reset passing its
+synchronizer without a clock edge), and ``--only gatesim`` then passed 24 of 24 (commit
+7f6cb7a). The integration notes now say that scan mode opens the inferred gates too.
 
 Figures
 -------

@@ -74,3 +74,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0, 0 after repair
      - 0
      - 25,097 um2, 68.2%
+   * - `r08 <r08_power_grid.rst>`_
+     - detailed route, GDS, sign-off power and IR drop
+     - +17.5 ps
+     - 0
+     - +5.4 ps (every mode)
+     - 0, 0 after repair
+     - 0
+     - 25,270 um2, 68%

@@ -2,8 +2,9 @@ Ponderosa-RTB integration notes
 ===============================
 
 The block is delivered as one flat hard macro, ``rtb``, placed and routed in ASAP7 with
-signal routing on M1 to M7. M8 and M9 carry only its power mesh, so you can run your own
-M8 and M9 straps across it and join them to the block's mesh. The figures below come from
+signal routing on M1 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
+5.4 um and cover most of the block, so join your grid to the block's supply pins, which are its
+M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures below come from
 the routed design of ``make gds``.
 
 Outline and pins

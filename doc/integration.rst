@@ -35,13 +35,13 @@ by ``make check-clocks STAGE=final``:
 =================== ============== ============ ==========
 Clock               Sinks          Insertion    Skew
 =================== ============== ============ ==========
-core_clk (clk_sys)  21,989 flops   220.8 ps     42.8 ps
-nfi_clk             1,232 flops    194.2 ps     13.8 ps
-pclk                92 flops       258.9 ps     3.5 ps
+core_clk (clk_sys)  21,989 flops   231.6 ps     43.8 ps
+nfi_clk             1,232 flops    190.6 ps     10.5 ps
+pclk                92 flops       258.2 ps     2.6 ps
 =================== ============== ============ ==========
 
 The core clock mux adds 70.4 ps of this insertion at SS. ``axi_aclk`` leaves the east edge
-226.2 ps after ``clk_sys`` at its pin. Time the NoC's AXI registers against ``axi_aclk``, as
+209.1 ps after ``clk_sys`` at its pin. Time the NoC's AXI registers against ``axi_aclk``, as
 the AXI port budgets (364 ps in mode full, 667 ps in mode low) count from that pin.
 
 ``core_clk_sel`` and ``core_clk_sel_ack`` are asynchronous. Stop the system PLL only after

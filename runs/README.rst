@@ -82,3 +82,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0, 0 after repair
      - 0
      - 25,270 um2, 68%
+   * - `r09 <r09_signoff_pass.rst>`_
+     - whole sign-off, SIGNOFF PASS
+     - +42.0 ps (sign-off)
+     - 0
+     - +5.0 ps (sign-off, every mode)
+     - 0, 0 after repair
+     - 0
+     - 25,081 um2, 68.2%

@@ -11,9 +11,9 @@ timing of the whole block.
 
 ![Routed layout: FIFO columns on the west, staging rows north and south](doc/layout.png)
 
-The design is routed, merged to GDS and judged by a whole sign-off run in all three modes at
-SS and FF (run r07, commit d7659f2). It is not signed off: the static IR drop is 8.76% on VDD and 6.94% on VSS against 2%. Every open item is
-listed in `signoff/pending`.
+The design is routed, merged to GDS and signed off: a whole run of the sign-off command in all
+three modes at SS and FF gave SIGNOFF PASS on the layout of commit 42d6646 (run r09), and the
+project's own checks passed on the same layout. `signoff/pending` lists no open item.
 
 ## RTL freeze
 
@@ -30,30 +30,31 @@ to the limits as `die_area_um2`.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cells at the first synthesis | about 80,000 | 84,835 at 4 lanes (74,185 at 3) before clock gates were inferred; 74,206 at the freeze | runs/r01, r03, r07 |
-| Starting utilization | 62% | 62.0%, core 273.46 x 135.54 um, die 277.78 x 139.86 um (38,850 um2); 68.2% after routing | floorplan, sign-off `placement` |
-| SLVT share | at most 32% of cells | 4.4% (3,800 of 86,629 placed cells) | `make check-slvt` |
-| Setup slack, SS | 0 or better | +30.4 ps full, +188.6 ps low, +362.6 ps shift | sign-off `slack` |
-| Hold slack, FF | 0 or better | +6.3 ps in every mode | sign-off `slack` |
+| Starting utilization | 62% | 62.0%, core 273.46 x 135.54 um, die 277.78 x 139.86 um (38,850 um2); 68.2% after routing | floorplan log, sign-off `placement` |
+| SLVT share | at most 32% of cells | 4.0% (3,471 of 87,127 placed cells) | `make check-slvt` |
+| Setup slack, SS | 0 or better | +42.0 ps full, +216.7 ps low, +367.6 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +5.0 ps in every mode | sign-off `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
-| Skew within core_clk, nfi_clk | at most 60 ps | 42.8 ps and 13.8 ps at SS, 28.8 ps and 8.7 ps at FF | `make check-clocks STAGE=final` |
-| Insertion delay | at most 380 ps | core_clk 220.8 ps at SS (mux chain 70.4, tree 150.3), nfi_clk 194.2 ps, pclk 258.9 ps | `make check-clocks STAGE=final` |
+| Skew within core_clk, nfi_clk | at most 60 ps | 43.8 ps and 10.5 ps at SS, 27.4 ps and 5.5 ps at FF | `make check-clocks STAGE=final` |
+| Insertion delay | at most 380 ps | core_clk 231.6 ps at SS (mux chain 70.4, tree 161.1), nfi_clk 190.6 ps, pclk 258.2 ps | `make check-clocks STAGE=final` |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal wire on M8 or M9 | sign-off `routing` |
 | Global route overflow | none | 0 tracks in both global routes | `scripts/check_route.py` |
 | Router DRC, antennas | none | 0 violations; the kit has no antenna rules | sign-off `routing`, `antenna` |
-| DRC and LVS of the GDS | clean | pass, pass (79 of 392 DRC windows) | sign-off `drc`, `lvs` |
-| Static IR drop | 2% per rail | 8.76% on VDD, 6.94% on VSS (open) | sign-off `ir` |
-| Power on the workload | none | 174.4 mW at TT, of which 119.4 mW in the SRAMs | sign-off `power` |
+| DRC and LVS of the GDS | clean | pass, pass (the deck on 79 of 392 windows; the 14 rule classes that stock blocks break are not judged) | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 1.68% on VDD (11.8 mV), 1.48% on VSS (10.4 mV) | sign-off `ir` |
+| Power on the workload | none | 173.9 mW at TT, of which 119.5 mW in the SRAMs | sign-off `power` |
 | Sustained throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | bench run `workload` |
 | Mode switch, ten each way | no pulse under 455 ps, within 8 clk_lp cycles | shortest axi_aclk pulse 454 ps (half of 909 ps at the bench's 1 ps step), longest switch 4.63 ns of 13.34 ns | bench run `mode_switch` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 96.7% and 85.0% | sign-off `mutants` |
-| Gate-level bench | every run on both netlists | 23 of 24 items in r07; 24 of 24 with the bench of commit 7f6cb7a, whose `scan_clock` run checks only what scan mode promises | sign-off `gatesim` |
-| Equivalence | proved | routed netlist equal to the RTL (2 s and 24 s), sign-off `equiv` and `rtl` pass | `make equiv` |
+| Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
+| Equivalence | proved | routed netlist equal to the RTL (3 s and 15 s), sign-off `equiv` and `rtl` pass | `make equiv` |
 | Clock-domain crossings | every crossing listed | pass, 15 of 15 | sign-off `crossings` |
 | Scan | every chain shifts | 8 chains, 23,307 flops flushed | `make scan-flush` |
 
-Sign-off figures come from run r07 (`signoff run signoff/rtb.toml -j 8 --record`, on commit
-d7659f2), own-script figures from `make check` on the same layout. Every timing and power
+Sign-off figures come from run r09 (`signoff run signoff/rtb.toml -j 8 --record` on the layout
+of commit 42d6646), own-script figures from the `make check` steps on the same layout. The bench
+figures are the sign-off bench's on the RTL. Every timing and power
 figure rests on the SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 
 ## Using the repository
@@ -90,6 +91,9 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   the bench run `scan_clock`. Because scan_mode also opens the 495 clock gates that synthesis
   infers, capture in scan mode does not test the enables behind them. Connecting their test
   enables to scan_en instead would cover them, and has not been tried.
+* Margins are thin in places: hold at FF is +5.0 ps, and both global routes end with no overflow
+  only by a few tracks over the FIFO columns and the inner edges of the staging rows, so a change
+  of placement can bring back an overflow of a few tracks there (runs r05, r08).
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 

@@ -104,18 +104,22 @@ of the page, word *j* of the beat in bits ``[64j+63:64j]``. A header beat holds:
 ========= ======================================================================
 Bits      Field
 ========= ======================================================================
-[8:0]     page index ``{die[3:0], slot, plane[1:0], page[1:0]}``
+[9:0]     page index ``{die[3:0], slot[1:0], plane[1:0], page[1:0]}``, slot 0
+          to 2
 [13:12]   kind: 0 page (512 data beats follow), 1 group release (no data
-          follows, ``[8:4]`` names the group and ``[3:0]`` is ignored), 2 and
+          follows, ``[9:4]`` names the group and ``[3:0]`` is ignored), 2 and
           3 reserved
 [31:16]   deadline, for kind 0, in the sequencer's time base
-others    ignored
+others    ignored, bits [11:10] included
 ========= ======================================================================
 
-The 16 pages of a group (``index[8:4]``) share the deadline of the first page
-accepted while the group holds none. A release beat tells the block that the
-group may be filled once all 16 pages have been written to the HMB. It may come
-before or after the last page.
+The block holds 768 pages: 16 dies, three wordline slots, four planes and four
+pages. The 16 pages of one die and slot form a group (``index[9:4]``). The
+registers number the groups g = 3 x die + slot, from 0 to 47, so group 47 is die
+15 slot 2. The pages of a group share the deadline of the first page accepted
+while the group holds none. A release beat tells the block that the group may be
+filled once all 16 pages have been written to the HMB. It may come before or
+after the last page.
 
 A page header is accepted when the page's slot is free, and dropped when it is
 not (DROP). The data beats of a dropped page are taken and discarded at full
@@ -126,6 +130,35 @@ reported (FRAMING, one event per beat). A header inside a page ends that page.
 If the page was accepted, its missing beats are filled with zero words, it is
 reported (INPUT_ABORT), and its slot becomes free again once its data has been
 written, without being delivered. The new header is then handled as usual.
+
+Slot 3 names no page. A page header with slot 3 is an index error
+(INDEX_ERROR), reported once, with the header's bits [9:0] in FIRST_ERROR, and
+it is not a DROP. Its 512 data beats are taken and discarded at full rate as for
+a dropped page, and they raise no FRAMING. A header among those beats ends the
+discard, as in a dropped page, and is handled as usual. Like every page header,
+a slot-3 header waits while the block is not RUNNING. A release beat with slot 3
+is an index error in the same way and releases nothing.
+
+Wordline slots
+~~~~~~~~~~~~~~
+
+The sequencer programs each die in the order foggy 0, foggy 1, foggy 2, fine 0,
+foggy 3, fine 1, foggy 4, fine 2 and so on, so the fine pass of wordline *n*
+follows the foggy pass of wordline *n* + 2. To follow that order without a drop,
+it uses the slots of each die as follows:
+
+* The foggy pages of wordline *n* are sent in slot *n* mod 3.
+* The release beat of wordline *n* is sent once its fine pass can take data,
+  that is once the foggy pages of wordline *n* + 2 have been sent.
+* The foggy pages of wordline *n* + 3 are sent once the last beat of fine
+  wordline *n* has been read at ``wp_out``.
+
+A die then holds at most three wordlines, *n*, *n* + 1 and *n* + 2 while fine
+*n* is pending, and the order runs without a drop on one die or on all 16. The
+block frees the group of fine wordline *n* a few core cycles after its last beat
+is read, so the first header of foggy wordline *n* + 3 can wait at the head of
+the input FIFO for those cycles. It is then accepted in the freed slot. The
+specification explains why the block has three slots a die.
 
 The input FIFO holds 64 beats. The block takes one beat per nfi_clk cycle in
 ``full`` mode as long as the data compresses to at most 69% in both directions
@@ -141,7 +174,7 @@ followed by 512 data beats, laid out as at the input. The header holds:
 ========= ======================================================================
 Bits      Field
 ========= ======================================================================
-[8:0]     page index
+[9:0]     page index, as received in the input header
 [12]      write error: the page's HMB write failed, and its 512 data beats are
           zero
 [31:16]   the group's deadline
@@ -190,8 +223,13 @@ Field                            Value
 Page *p* chunk *c* of *L* beats is written and read as ceil(*L*/16) bursts. Burst
 *b* starts at ``HMB_BASE + p*32768 + c*8192 + b*512`` with ``axi_awlen`` (or
 ``axi_arlen``) one less than its beat count (at most 16), and ``axi_wlast`` marks
-its last beat. ``HMB_BASE`` is the active base (``ACTIVE_BASE_*``), so no address
-leaves the 16 MB window. Bursts never cross a 4 KB boundary.
+its last beat. Here *p* = 48 x die + 16 x slot + 4 x plane + page is the page's
+place in the HMB, 0 to 767 (see the specification, section Host memory layout),
+and ``HMB_BASE`` is the active base (``ACTIVE_BASE_*``). The offset
+``p*32768 + c*8192 + b*512`` is below 24 MB, so ``axi_awaddr`` and
+``axi_araddr`` are ``ACTIVE_BASE[39:25]`` joined to a 25-bit offset. No address
+leaves the 24 MB window, the top 8 MB of the 32 MB region are never addressed,
+and no burst crosses a 4 KB boundary.
 
 At most 8 write bursts and 8 read bursts are outstanding. The NoC must return
 responses in order within each ID, as AXI requires. A response with
@@ -217,21 +255,21 @@ Address   Name                Access Domain Fields
 ========= =================== ====== ====== ===================================================================================
 0x000     ID                  RO     pclk   0x5254_4201
 0x004     CTRL                WO     core   bit 0 START, bit 1 STOP (see Run control), reads 0
-0x008     STATUS              RO     core   bit 0 RUNNING, bit 1 STOPPED, bit 2 IDLE, [25:16] pages held
-0x010     HMB_BASE_LO         RW     pclk   [31:24] HMB_BASE[31:24], other bits read 0, reset 0
+0x008     STATUS              RO     core   bit 0 RUNNING, bit 1 STOPPED, bit 2 IDLE, [25:16] pages held (0 to 768)
+0x010     HMB_BASE_LO         RW     pclk   [31:25] HMB_BASE[31:25], bits [24:0] read 0, reset 0
 0x014     HMB_BASE_HI         RW     pclk   [7:0] HMB_BASE[39:32], reset 0
 0x018     SPILL_BEATS         RW     pclk   [9:0] spill ring size in beats, reset 256
 0x020     ACTIVE_BASE_LO      RO     core   active copy of HMB_BASE_LO
 0x024     ACTIVE_BASE_HI      RO     core   active copy of HMB_BASE_HI
 0x028     ACTIVE_SPILL_BEATS  RO     core   active copy of SPILL_BEATS
-0x030     IRQ_STATUS          RW1C   core   bit 0 DROP, 1 WRITE_ERROR, 2 READ_ERROR, 3 FORMAT_ERROR, 4 INPUT_ABORT, 5 FRAMING
+0x030     IRQ_STATUS          RW1C   core   bit 0 DROP, 1 WRITE_ERROR, 2 READ_ERROR, 3 FORMAT_ERROR, 4 INPUT_ABORT, 5 FRAMING, 6 INDEX_ERROR
 0x034     IRQ_ENABLE          RW     core   same bits, reset 0
-0x038     FIRST_ERROR         RO     core   bit 31 valid, [18:16] kind (bit number in IRQ_STATUS), [8:0] page
+0x038     FIRST_ERROR         RO     core   bit 31 valid, [18:16] kind (bit number in IRQ_STATUS), [9:0] page
 0x040     CNT_SPILLED         RO     core   pages whose four chunks were acknowledged with OKAY
 0x044     CNT_DELIVERED       RO     core   pages whose last beat was read at ``wp_out``
 0x048     CNT_DROPPED         RO     core   page headers dropped (DROP)
-0x04C     CNT_ERRORS          RO     core   events of IRQ_STATUS bits 1 to 5
-0x050     GROUP_SEL           RW     core   [4:0] group shown in GROUP_STATUS and GROUP_DEADLINE, reset 0
+0x04C     CNT_ERRORS          RO     core   events of IRQ_STATUS bits 1 to 6
+0x050     GROUP_SEL           RW     core   [5:0] group g shown in GROUP_STATUS and GROUP_DEADLINE, reset 0
 0x054     GROUP_STATUS        RO     core   [15:0] pages present, bit 16 released, bit 17 filling, bit 18 deadline valid
 0x058     GROUP_DEADLINE      RO     core   [15:0] deadline of the selected group, 0 while not valid
 ========= =================== ====== ====== ===================================================================================
@@ -244,6 +282,8 @@ Address   Name                Access Domain Fields
 * a write to SPILL_BEATS whose value, after merging the strobes, is not a multiple
   of 16 from 144 to 368, so that both rings hold a whole chunk (the write is
   ignored),
+* a write to GROUP_SEL whose bits [5:0], after merging the strobes, are 48 to 63,
+  which name no group (the write is ignored),
 * an access to a core register while the pclk domain sees the core in reset, or
   one that is still waiting when the core enters reset.
 
@@ -256,10 +296,12 @@ A write to a read-only register is ignored without an error. The counters are 32
 bits and wrap. A page is present in GROUP_STATUS once it has been written to the
 HMB, with or without a write error. CNT_SPILLED and WRITE_ERROR also count the
 write responses of a page that was cut short. FIRST_ERROR records the kind and
-page of the first event after IRQ_STATUS was last all zero (page 0 for FRAMING),
-and it keeps them until IRQ_STATUS reads all zero again. ``apb_irq`` is the OR of
-IRQ_STATUS and IRQ_ENABLE, through a synchronizer into pclk, so it follows a
-change within three pclk cycles.
+page of the first event after IRQ_STATUS was last all zero, and it keeps them
+until IRQ_STATUS reads all zero again. The page is the raw 10-bit index of the
+header or page concerned (the header's bits [9:0] for INDEX_ERROR, 0 for
+FRAMING). HMB_BASE_LO ignores written bits [24:0], because the window starts on a
+32 MB boundary. ``apb_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, through a
+synchronizer into pclk, so it follows a change within three pclk cycles.
 
 Run control
 -----------
@@ -363,7 +405,15 @@ Requests that meet
    * - Header for a page whose slot is not free
      - Dropped with its data beats. DROP is set, CNT_DROPPED counts it, and FIRST_ERROR names the page if it is the first error.
    * - Header for a page whose group waits for ``wp_out`` to read its last page, or for a cut-short page not yet acknowledged
-     - The header waits at ``wp_in`` until the group's last page has been read (or the cut page acknowledged) and the slot is free, and it is then accepted. This covers a header that arrives right after its group has left.
+     - The header waits at ``wp_in`` until the group's last page has been read (or the cut page acknowledged) and the slot is free, and it is then accepted. This covers foggy wordline *n* + 3 sent right after fine wordline *n* has been read.
+   * - Page header with slot 3
+     - One INDEX_ERROR event, and no DROP (CNT_DROPPED is unchanged). Its 512 data beats are discarded without FRAMING.
+   * - Slot-3 header among the data beats of a dropped page, or any header among the beats of a slot-3 header
+     - The new header ends the discard, the missing beats are not reported, and the new header is judged as usual. Each header is reported once.
+   * - Slot-3 header among the data beats of an accepted page
+     - The accepted page is cut short (INPUT_ABORT), and the slot-3 header is an index error with its beats discarded.
+   * - Release beat with slot 3
+     - An index error as for a slot-3 page header. No group is released, and no data beats follow it.
    * - Header for a page of a group still being filled
      - Dropped, because the slot is not free.
    * - Later pages of a group with another deadline
@@ -374,12 +424,18 @@ Requests that meet
      - The group becomes ready at once.
    * - Release for a group that is being filled or waits for ``wp_out``
      - No effect, because the flag is cleared when the group is freed.
+   * - Release beat handled in the cycle that the group's last page is written to the HMB
+     - Both take effect, and the group is ready.
+   * - Release for die 12 slot 1 while die 4 slot 1 is complete and not released
+     - Only die 12 slot 1 is released, because the group field is [9:4]. Die 4 slot 1 stays unreleased and is not filled.
    * - Two ready groups with equal deadlines
-     - The lower group index is filled first.
+     - The lower group number g is filled first.
    * - Ready groups with deadlines 2^15 or more apart
      - The order between them is free.
    * - A group becomes ready while another is being filled
      - The group being filled is finished first.
+   * - A group becomes ready during a choice
+     - It can be left to the next choice (see the specification, section Scheduler).
    * - Configuration write while not IDLE
      - Ignored with PSLVERR. The active copy never changes while the core runs.
    * - Configuration write in the first pclk cycles after START
@@ -410,3 +466,11 @@ Requests that meet
      - The access ends with PSLVERR and read data 0.
    * - GROUP_SEL written, then GROUP_STATUS read
      - The read shows the new group.
+   * - GROUP_SEL written with 48 to 63
+     - Ignored with PSLVERR. GROUP_SEL keeps its value, and GROUP_STATUS and GROUP_DEADLINE still show the group selected before.
+   * - GROUP_SEL written with byte strobe 0 low
+     - No change and no PSLVERR, because the merged value is the group already selected.
+   * - GROUP_SEL write of 48 to 63 still waiting when the core enters reset
+     - It ends with PSLVERR and read data 0, like any access cut by the reset, and GROUP_SEL is 0 after the reset.
+   * - HMB_BASE_LO written with any of bits [24:0] set
+     - Those bits are ignored and read 0. The write is not refused for them.

@@ -38,12 +38,51 @@ neighbours' timing assumes that latency.
 Pages and groups
 ----------------
 
-A page is 16 KB, 512 beats of 256 bits or 2,048 words of 64 bits. Its 9-bit
-index is ``{die[3:0], slot, plane[1:0], page[1:0]}``, so the block holds 512
-pages (16 dies, two wordline slots, four planes, four pages). The 16 pages of one
-die and slot form a group (``index[8:4]``), and they share one 16-bit deadline in
-the sequencer's time base. The scheduler keeps 32 group deadlines and compares
-them modulo 2^16.
+A page is 16 KB, 512 beats of 256 bits or 2,048 words of 64 bits. Its 10-bit
+index is ``{die[3:0], slot[1:0], plane[1:0], page[1:0]}``, where the wordline
+slot is 0, 1 or 2, so the block holds 768 pages (16 dies, three slots, four
+planes, four pages). Slot 3 names no page, and a header that uses it is an index
+error (see the interface document). The 16 pages of one die and slot form a
+group (``index[9:4]``). Its number g = 3 x die + slot runs from 0 to 47 without
+gaps, and the registers and the fill order use it. The pages of a group share
+one 16-bit deadline in the sequencer's time base. The scheduler keeps 48 group
+deadlines and compares them modulo 2^16.
+
+Wordline slots
+--------------
+
+The fine pass of wordline *n* follows the foggy pass of wordline *n* + 2, so a
+die holds three wordlines at once, from the moment the foggy data of wordline
+*n* + 2 arrives until the fine data of wordline *n* has left. The block
+therefore has three wordline slots a die and holds 768 pages. The 512 pages that
+the requirements count are the two wordlines a die that wait between their
+passes, and the third slot takes the wordline whose foggy pass is under way. The
+768 descriptors fit in the same two descriptor SRAMs (see Host memory layout),
+so no macro is added.
+
+Two slots fail with one die alone. Foggy wordline 2 finds both slots holding
+wordlines 0 and 1 and is dropped, and waiting for wordline 0 to leave would
+deadlock, because fine wordline 0 follows foggy wordline 2. With the slot rule of
+the interface document (foggy wordline *n* in slot *n* mod 3, released once
+foggy *n* + 2 has been sent), one die runs as follows:
+
+==== ============================= ======== ======== ========
+Step Sequencer                     Slot 0   Slot 1   Slot 2
+==== ============================= ======== ======== ========
+1    foggy 0                       WL0      free     free
+2    foggy 1                       WL0      WL1      free
+3    foggy 2, release WL0          WL0      WL1      WL2
+4    fine 0 read out               free     WL1      WL2
+5    foggy 3, release WL1          WL3      WL1      WL2
+6    fine 1 read out               WL3      free     WL2
+7    foggy 4, release WL2          WL3      WL4      WL2
+8    fine 2 read out               WL3      WL4      free
+==== ============================= ======== ======== ========
+
+Every fine pass frees the slot that the next foggy pass takes, so the order runs
+on one die or on all 16 for as long as the sequencer sends. A die never holds
+more than three groups, and with all 16 dies at step 3 the block holds all 768
+pages.
 
 Chunk format
 ------------
@@ -103,17 +142,56 @@ lane count, and ``model/gen_cases.py`` writes the vectors in
 Host memory layout
 ------------------
 
-The HMB window is 16 MB, aligned to 16 MB at ``HMB_BASE``. Every page has a
-32 KB slot and every chunk an 8 KB slot, so page *p* chunk *c* starts at
-``HMB_BASE + p*32768 + c*8192``. A chunk of *L* beats is moved in
+The HMB window is 24 MB at the start of a 32 MB-aligned region, so
+``HMB_BASE`` has bits [39:25] only, and its bits [24:0] are zero. Every page has
+a 32 KB slot and every chunk an 8 KB slot. The pages are numbered densely in the
+window, although the index skips slot 3:
+
+    *p* = 48 x die + 16 x slot + 4 x plane + page = 16 *g* + 4 x plane + page
+
+so *p* runs from 0 to 767, and page *p* chunk *c* starts at
+``HMB_BASE + p*32768 + c*8192``. Die 1 slot 0 plane 0 page 0, for example, has
+the index 0x040 and *p* = 48, at ``HMB_BASE + 0x18_0000``. The largest offset is
+that of the last byte of a 132-beat chunk 3 of page 767, 0x17F_F07F, below 24 MB
+(0x180_0000). The address is therefore ``HMB_BASE[39:25]`` joined to a 25-bit
+offset, with no carry into the base and no wrap at the top of the 40-bit space,
+even at the highest base 0xFF_FE00_0000. A chunk of *L* beats is moved in
 ceil(*L*/16) INCR bursts of 32-byte beats. Burst *b* carries beats 16\ *b* to
 16\ *b* + 15 (fewer in the last) and starts 512\ *b* bytes after the chunk, so no
 burst crosses a 4 KB boundary. The largest chunk (132 beats, 4,224 bytes) uses
 just over half of its slot.
 
-Each page has a 64-bit descriptor that holds its state (free, spilling, spilled,
-filling or error), its four chunk lengths (8 bits each) and its error flags. The
-two descriptor SRAMs hold 256 descriptors each.
+Each page has a 42-bit descriptor, which holds what its fill needs:
+
+======== ==========================================================
+Bits     Field
+======== ==========================================================
+[1:0]    write state: 0 free, 1 spilled, 2 write error
+[7:2]    0
+[39:8]   stored length of chunk *c* in bits [8\ *c* + 15 : 8\ *c* + 8]
+[41:40]  0
+======== ==========================================================
+
+The two descriptor SRAMs (``fakeram_256x64``) hold the 768 descriptors three to
+a row. Row *r* = 16 x die + 4 x plane + page (8 bits) is the 128 bits
+``{odd SRAM, even SRAM}`` at address *r*, and the descriptor of slot *s* takes
+bits [42\ *s* + 41 : 42\ *s*], so 126 of the 128 bits are used (32,256 of
+32,768 bits in all). The state of a group's pages (present, released, filling)
+stays in flops, so the fill choice needs no SRAM read and freeing a group needs
+no SRAM write.
+
+The SRAMs have no write mask, so a descriptor is written by reading its row,
+merging the 42 bits of its slot and writing the row back. The scheduler collects
+a page's four chunk lengths in flops and writes the record once, when the last
+chunk is acknowledged. It orders that read and write against every other access
+to the same row, so no update is lost, and it reads a page's descriptor for fill
+only after the record has been written.
+
+A page therefore costs the descriptor memories three accesses: one read and one
+write at the end of its spill, and one read at its fill. Each path takes 512 core
+cycles for a page at four words a cycle, so with both paths at full rate the
+memories are busy for 3 of every 512 core cycles. After a core reset all 256 rows
+are cleared in 256 core cycles (see Scheduler).
 
 Units
 -----
@@ -195,9 +273,8 @@ by the ready signals, and nothing is lost.
 Scheduler
 ---------
 
-The scheduler keeps the page descriptors in SRAM and the state of the 32 groups
-in flops (deadline, present map, released, filling, fill and read positions), so
-the fill choice needs no SRAM read.
+The scheduler keeps the page descriptors in SRAM and the state of the 48 groups
+in flops (deadline, present map, released, filling, fill and read positions).
 
 A group moves through these states:
 
@@ -215,26 +292,32 @@ delivered    every page pushed into the output FIFO, last page not yet read
 ============ ==================================================================
 
 A group's deadline is taken from the first page accepted while none of its pages
-is held. A header for a page whose descriptor is free is accepted, and a header
-for any other page is dropped (DROP). While the page is in a transitional state
-(its group delivered and waiting for ``wp_out`` to read its last page, or an
-aborted page waiting for its write responses), the header waits until the state
-settles and is judged after.
+is held. A header for a free page (neither present nor being spilled) is
+accepted, and a header for any other page is dropped (DROP). While the page is
+in a transitional state (its group delivered and waiting for ``wp_out`` to read
+its last page, or an aborted page waiting for its write responses), the header
+waits until the state settles and is judged after.
 
 At every page boundary of the fill path the scheduler takes the ready group with
 the earliest deadline and fills its pages in index order. Deadline *a* is before
 *b* when (*a* - *b*) mod 2^16 is at least 2^15. Equal deadlines go to the lower
-group index. The order among ready groups is defined only while their deadlines
-lie less than 2^15 apart. A group once chosen is finished before another is
-chosen. Each page is requested as four chunk reads in chunk order, with the
+group number *g*. The order among ready groups is defined only while their
+deadlines lie less than 2^15 apart. A group once chosen is finished before another
+is chosen. Each page is requested as four chunk reads in chunk order, with the
 lengths from its descriptor.
+
+A choice is needed at most once a page, and pages are at least 512 core cycles
+apart, so the comparison of 48 deadlines is spread over several core cycles and
+never sets the critical path. A choice takes in every group that has been ready
+for at least 64 core cycles when it is made. A group that became ready later can
+be left to the next choice.
 
 A page whose write got any BRESP error is marked error. It still counts as
 present, and it is delivered in its turn as a header with the write-error bit and
-512 zero beats, without any read. The group's 16 descriptors are freed together
-once the last beat of its last page has been read at ``wp_out``, which the core
-learns from the output FIFO's read pointer. Freeing takes a few cycles, during
-which a header for one of its pages waits.
+512 zero beats, without any read. The group's 16 pages are freed together once
+the last beat of its last page has been read at ``wp_out``, which the core learns
+from the output FIFO's read pointer. Freeing clears the group's state in flops
+and takes a few cycles, during which a header for one of its pages waits.
 
 An accepted page cut short at the input (an nfi reset, or a new header in the
 middle of the page) is completed with zero words, so every chunk still reaches
@@ -342,7 +425,10 @@ Core area at 62%                               33,930
 ============================================== ================
 
 A 2:1 outline of 33,930 um² is about 260 by 130 um. The cell areas are estimates
-until trial synthesis, which fixes the outline.
+until trial synthesis, which fixes the outline. The third wordline slot adds 16
+group states and deadlines and the descriptor packing to the scheduler, about
+1,500 to 2,500 cells, so the outline is derived again at 62% from the
+synthesized areas of that change.
 
 The west edge takes the FIFO and pass-through input pins (1,063 pins), the east
 edge the AXI4 and pass-through output pins (1,227), and the north edge the
@@ -439,17 +525,3 @@ fill ring of 256. The raw words taken at ``wp_in`` and given at ``wp_out`` per
 core_clk cycle must each reach 2.8 (96% of the nfi rate) over the measured
 window, and the bench reports them as ``bench_spill_words_per_cycle`` and
 ``bench_fill_words_per_cycle``.
-
-Open requirements conflict
---------------------------
-
-The requirements give each die two wordline slots (512 pages), while the fine
-pass of wordline *n* follows the foggy pass of wordline *n+2*. Three wordlines of
-a die are therefore held from the moment the foggy data of wordline *n+2* arrives
-until the fine data of wordline *n* leaves, which needs 768 pages on all 16 dies.
-The block keeps the required 512 pages and does not resolve this. A slot is
-reused only after its whole group has left, and a page for a slot that is not
-free is dropped and reported (DROP, with its page in ``FIRST_ERROR``). You must
-settle this with the customer, either by a third slot per die (768 pages and
-larger descriptor memories) or by a program order that never holds three
-wordlines of a die.

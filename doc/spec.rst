@@ -137,7 +137,9 @@ word is undefined (the entry's stale content). It is not reported.
 
 The reference model in ``model/rtb_model.py`` implements this format at every
 lane count, and ``model/gen_cases.py`` writes the vectors in
-``tests/cases/format``.
+``tests/cases/format``. The model also holds the page index and group mapping,
+the HMB addresses, the descriptor rows and the scheduler's rules, and you run its
+own tests with ``python3 -m unittest discover -s model``.
 
 Host memory layout
 ------------------

@@ -13,9 +13,15 @@ CHUNK_BEATS = 128
 CHUNKS_PER_PAGE = 4
 PAGE_WORDS = 2048
 PAGE_BEATS = 512
-PAGES = 512
-GROUPS = 32
+
+# Page index {die[3:0], slot[1:0], plane[1:0], page[1:0]}
+DIES = 16
+SLOTS = 3
 PAGES_PER_GROUP = 16
+GROUPS = DIES * SLOTS
+PAGES = GROUPS * PAGES_PER_GROUP
+INDEX_BITS = 10
+INDEX_MASK = (1 << INDEX_BITS) - 1
 
 # Compression
 MIN_LANES = 2
@@ -34,13 +40,37 @@ BURST_BEATS = 16
 BURST_BYTES = BURST_BEATS * BEAT_BYTES
 CHUNK_SLOT_BYTES = 8192
 PAGE_SLOT_BYTES = 32768
-HMB_BYTES = 1 << 24
+HMB_BYTES = PAGES * PAGE_SLOT_BYTES
+BASE_LOW_BITS = 25
+BASE_ALIGN = 1 << BASE_LOW_BITS
 AXI_ADDR_BITS = 40
+
+# Descriptors, three to a row of both descriptor SRAMs
+DESCRIPTOR_BITS = 42
+DESCRIPTOR_MASK = (1 << DESCRIPTOR_BITS) - 1
+DESCRIPTOR_ROWS = 256
+ROW_BITS = 128
+STATE_FREE = 0
+STATE_SPILLED = 1
+STATE_ERROR = 2
+LENGTH_LOW = 8
 
 # Header fields
 KIND_PAGE = 0
 KIND_RELEASE = 1
 DEADLINE_MASK = 0xFFFF
+
+# Interrupt status bits, also the kinds in FIRST_ERROR
+EVENT_DROP = 0
+EVENT_WRITE_ERROR = 1
+EVENT_READ_ERROR = 2
+EVENT_FORMAT_ERROR = 3
+EVENT_INPUT_ABORT = 4
+EVENT_FRAMING = 5
+EVENT_INDEX_ERROR = 6
+EVENTS = 7
+GROUP_SEL_MASK = 0x3F
+HMB_BASE_LO_MASK = 0xFE00_0000
 
 
 def check_lanes(lanes):
@@ -221,6 +251,43 @@ def decompress_chunk(beats, length, lanes):
     return result
 
 
+# Page index and groups
+
+def page_index(die, slot, plane, page):
+    return ((die & 0xF) << 6) | ((slot & 3) << 4) | ((plane & 3) << 2) | (page & 3)
+
+
+def index_fields(index):
+    """Return (die, slot, plane, page) of a raw 10-bit index."""
+    return (index >> 6) & 0xF, (index >> 4) & 3, (index >> 2) & 3, index & 3
+
+
+def index_error(index, slots=SLOTS):
+    return index_fields(index)[1] >= slots
+
+
+def group_number(index, slots=SLOTS):
+    die, slot, _, _ = index_fields(index)
+    if slot >= slots:
+        raise ValueError(f"index {index:#05x} has slot {slot}")
+    return slots * die + slot
+
+
+def group_index(group, member=0, slots=SLOTS):
+    """Return the raw index of page `member` (4 x plane + page) of group g."""
+    die, slot = divmod(group, slots)
+    return page_index(die, slot, member >> 2, member & 3)
+
+
+def hmb_page(index, slots=SLOTS):
+    return PAGES_PER_GROUP * group_number(index, slots) + (index & 0xF)
+
+
+def index_of_hmb_page(place, slots=SLOTS):
+    group, member = divmod(place, PAGES_PER_GROUP)
+    return group_index(group, member, slots)
+
+
 # Page framing
 
 def page_to_beats(words):
@@ -248,24 +315,26 @@ def chunk_of_page(words, chunk):
 
 
 def input_header(page, deadline=0, kind=KIND_PAGE):
-    return (page & 0x1FF) | ((kind & 3) << 12) | ((deadline & DEADLINE_MASK) << 16)
+    return (page & INDEX_MASK) | ((kind & 3) << 12) | ((deadline & DEADLINE_MASK) << 16)
 
 
-def release_header(group):
-    return input_header(group << 4, 0, KIND_RELEASE)
+def release_header(die, slot):
+    return input_header(page_index(die, slot, 0, 0), 0, KIND_RELEASE)
 
 
 def parse_input_header(data):
+    die, slot, _, _ = index_fields(data & INDEX_MASK)
     return {
-        "page": data & 0x1FF,
-        "group": (data >> 4) & 0x1F,
+        "page": data & INDEX_MASK,
+        "die": die,
+        "slot": slot,
         "kind": (data >> 12) & 3,
         "deadline": (data >> 16) & DEADLINE_MASK,
     }
 
 
 def output_header(page, deadline, write_error=False):
-    return (page & 0x1FF) | (int(write_error) << 12) | ((deadline & DEADLINE_MASK) << 16)
+    return (page & INDEX_MASK) | (int(write_error) << 12) | ((deadline & DEADLINE_MASK) << 16)
 
 
 def compress_page(words, lanes):
@@ -298,22 +367,82 @@ def output_page(page, deadline, words=None, write_error=False, error=False):
 # Host memory layout
 
 def check_base(base):
-    if base % HMB_BYTES or base >> AXI_ADDR_BITS:
-        raise ValueError(f"HMB base {base:#x} is not a 16 MB aligned 40-bit address")
+    if base % BASE_ALIGN or base >> AXI_ADDR_BITS:
+        raise ValueError(f"HMB base {base:#x} is not a 32 MB aligned 40-bit address")
 
 
-def chunk_address(base, page, chunk):
+def chunk_address(base, place, chunk):
+    """Address of chunk `chunk` of HMB page `place` (0 to 767, see hmb_page)."""
     check_base(base)
-    return base + page * PAGE_SLOT_BYTES + chunk * CHUNK_SLOT_BYTES
+    if not 0 <= place < PAGES:
+        raise ValueError(f"HMB page {place} is outside 0 to {PAGES - 1}")
+    offset = place * PAGE_SLOT_BYTES + chunk * CHUNK_SLOT_BYTES
+
+    # join the base and the offset, as the AXI master does
+    return base | offset
 
 
-def chunk_bursts(base, page, chunk, beats):
+def chunk_bursts(base, place, chunk, beats):
     """Return (address, beats) for each burst of a chunk, in issue order."""
-    start = chunk_address(base, page, chunk)
+    start = chunk_address(base, place, chunk)
     bursts = []
     for first in range(0, beats, BURST_BEATS):
         bursts.append((start + first * BEAT_BYTES, min(BURST_BEATS, beats - first)))
     return bursts
+
+
+# Descriptors
+
+def descriptor_row(index):
+    die, _, plane, page = index_fields(index)
+    return (die << 4) | (plane << 2) | page
+
+
+def pack_descriptor(state, lengths):
+    value = state & 3
+    for chunk, length in enumerate(lengths):
+        value |= (length & 0xFF) << (LENGTH_LOW + 8 * chunk)
+    return value
+
+
+def unpack_descriptor(value):
+    lengths = [(value >> (LENGTH_LOW + 8 * chunk)) & 0xFF for chunk in range(CHUNKS_PER_PAGE)]
+    return value & 3, lengths
+
+
+def merge_descriptor(row, slot, descriptor):
+    shift = DESCRIPTOR_BITS * slot
+    return (row & ~(DESCRIPTOR_MASK << shift)) | ((descriptor & DESCRIPTOR_MASK) << shift)
+
+
+def row_descriptor(row, slot):
+    return (row >> (DESCRIPTOR_BITS * slot)) & DESCRIPTOR_MASK
+
+
+class DescriptorMemory:
+    """The two descriptor SRAMs as one 128-bit row per address, {odd, even}."""
+
+    def __init__(self):
+        self.rows = [0] * DESCRIPTOR_ROWS
+        self.reads = 0
+        self.writes = 0
+
+    def read(self, row):
+        self.reads += 1
+        return self.rows[row]
+
+    def write(self, row, value):
+        self.writes += 1
+        self.rows[row] = value & ((1 << ROW_BITS) - 1)
+
+    def store(self, index, descriptor):
+        # The SRAMs have no write mask, so the row is read, merged and written back.
+        row = descriptor_row(index)
+        slot = index_fields(index)[1]
+        self.write(row, merge_descriptor(self.read(row), slot, descriptor))
+
+    def load(self, index):
+        return row_descriptor(self.read(descriptor_row(index)), index_fields(index)[1])
 
 
 # Deadline order
@@ -345,6 +474,7 @@ FILLING = "filling"
 ACCEPT = "accept"
 DROP = "drop"
 WAIT = "wait"
+INDEX_ERROR = "index error"
 
 
 @dataclass
@@ -352,6 +482,7 @@ class FillPage:
     page: int
     deadline: int
     write_error: bool
+    lengths: list = field(default_factory=lambda: [0] * CHUNKS_PER_PAGE)
 
 
 class Group:
@@ -367,26 +498,41 @@ class Group:
 
 
 class Scheduler:
+    """Page and group state, keyed by raw page index at every call.
 
-    def __init__(self):
+    `slots` is the number of wordline slots a die. The block has three, and
+    other values serve only to show what a different count would do.
+    """
+
+    def __init__(self, slots=SLOTS):
+        self.slots = slots
+        self.group_count = DIES * slots
+        self.page_count = self.group_count * PAGES_PER_GROUP
         self.core_reset()
 
     def core_reset(self):
-        self.state = [FREE] * PAGES
-        self.write_error = [False] * PAGES
-        self.aborted = [False] * PAGES
-        self.groups = [Group() for _ in range(GROUPS)]
+        self.state = [FREE] * self.page_count
+        self.write_error = [False] * self.page_count
+        self.aborted = [False] * self.page_count
+        self.groups = [Group() for _ in range(self.group_count)]
+        self.descriptors = DescriptorMemory()
         self.chosen = []
         self.spilled = 0
         self.delivered = 0
         self.dropped = 0
         self.write_errors = 0
 
+    def place(self, page):
+        return hmb_page(page, self.slots)
+
+    def group_of(self, page):
+        return group_number(page, self.slots)
+
     def pages_of(self, group):
-        return range(group * PAGES_PER_GROUP, (group + 1) * PAGES_PER_GROUP)
+        return [group_index(group, member, self.slots) for member in range(PAGES_PER_GROUP)]
 
     def present(self, page):
-        return self.state[page] in (SPILLED, FILLING)
+        return self.state[self.place(page)] in (SPILLED, FILLING)
 
     def complete(self, group):
         return all(self.present(page) for page in self.pages_of(group))
@@ -396,12 +542,15 @@ class Scheduler:
         return record.released and not record.chosen and self.complete(group)
 
     def transitional(self, page):
-        record = self.groups[page >> 4]
+        record = self.groups[self.group_of(page)]
         draining = record.chosen and record.pushed == PAGES_PER_GROUP
-        return self.aborted[page] or draining
+        return self.aborted[self.place(page)] or draining
 
     def pages_held(self):
         return sum(state != FREE for state in self.state)
+
+    def group_held(self, group):
+        return any(self.state[self.place(page)] != FREE for page in self.pages_of(group))
 
     def group_status(self, group):
         record = self.groups[group]
@@ -419,48 +568,59 @@ class Scheduler:
     # Spill side
 
     def header(self, page, deadline):
+        if index_error(page, self.slots):
+            return INDEX_ERROR
         if self.transitional(page):
             return WAIT
-        if self.state[page] != FREE:
+        place = self.place(page)
+        if self.state[place] != FREE:
             self.dropped += 1
             return DROP
 
-        record = self.groups[page >> 4]
+        record = self.groups[self.group_of(page)]
         if not record.deadline_valid:
             record.deadline = deadline & DEADLINE_MASK
             record.deadline_valid = True
-        self.state[page] = SPILLING
+        self.state[place] = SPILLING
         return ACCEPT
 
     def abort(self, page):
-        if self.state[page] == SPILLING:
-            self.aborted[page] = True
+        place = self.place(page)
+        if self.state[place] == SPILLING:
+            self.aborted[place] = True
 
-    def spill_done(self, page, write_error=False):
-        if self.state[page] != SPILLING:
-            raise RuntimeError(f"page {page} acknowledged while {self.state[page]}")
+    def spill_done(self, page, write_error=False, lengths=(0, 0, 0, 0)):
+        place = self.place(page)
+        if self.state[place] != SPILLING:
+            raise RuntimeError(f"page {page:#05x} acknowledged while {self.state[place]}")
 
         if write_error:
             self.write_errors += 1
         else:
             self.spilled += 1
 
+        # record the descriptor of every finished page
+        state = STATE_ERROR if write_error else STATE_SPILLED
+        if self.aborted[place]:
+            state = STATE_FREE
+        self.descriptors.store(page, pack_descriptor(state, lengths))
+
         # Count an aborted page's responses like any other, then free it, because its
         # zero-filled data is never delivered.
-        if self.aborted[page]:
-            self.aborted[page] = False
-            self.state[page] = FREE
-            self.forget_empty_group(page >> 4)
+        if self.aborted[place]:
+            self.aborted[place] = False
+            self.state[place] = FREE
+            self.forget_empty_group(self.group_of(page))
             return
 
-        self.state[page] = SPILLED
-        self.write_error[page] = write_error
+        self.state[place] = SPILLED
+        self.write_error[place] = write_error
 
     def release(self, group):
         self.groups[group].released = True
 
     def forget_empty_group(self, group):
-        if all(self.state[page] == FREE for page in self.pages_of(group)):
+        if not self.group_held(group):
             self.groups[group].deadline_valid = False
 
     # Fill side
@@ -472,7 +632,7 @@ class Scheduler:
             if record.next_index < PAGES_PER_GROUP:
                 return self.start_fill(group)
 
-        ready = {group: self.groups[group].deadline for group in range(GROUPS) if self.ready(group)}
+        ready = {group: self.groups[group].deadline for group in range(self.group_count) if self.ready(group)}
         if not ready:
             return None
         group = earliest_group(ready)
@@ -482,31 +642,34 @@ class Scheduler:
 
     def start_fill(self, group):
         record = self.groups[group]
-        page = group * PAGES_PER_GROUP + record.next_index
+        page = group_index(group, record.next_index, self.slots)
+        place = self.place(page)
         record.next_index += 1
-        self.state[page] = FILLING
-        return FillPage(page=page, deadline=record.deadline, write_error=self.write_error[page])
+        self.state[place] = FILLING
+        _, lengths = unpack_descriptor(self.descriptors.load(page))
+        return FillPage(page=page, deadline=record.deadline, write_error=self.write_error[place], lengths=lengths)
 
     def pushed(self, page):
-        record = self.groups[page >> 4]
-        if page != (page >> 4) * PAGES_PER_GROUP + record.pushed:
-            raise RuntimeError(f"page {page} pushed out of order")
+        group = self.group_of(page)
+        record = self.groups[group]
+        if page != group_index(group, record.pushed, self.slots):
+            raise RuntimeError(f"page {page:#05x} pushed out of order")
         record.pushed += 1
 
     def read_out(self, page):
-        group = page >> 4
+        group = self.group_of(page)
         record = self.groups[group]
         if record.read >= record.pushed:
-            raise RuntimeError(f"page {page} read before it was pushed")
+            raise RuntimeError(f"page {page:#05x} read before it was pushed")
         record.read += 1
         self.delivered += 1
         if record.read < PAGES_PER_GROUP:
             return
 
-        # free the whole group together
+        # free the whole group in flops, with no descriptor write
         for member in self.pages_of(group):
-            self.state[member] = FREE
-            self.write_error[member] = False
+            self.state[self.place(member)] = FREE
+            self.write_error[self.place(member)] = False
         self.groups[group] = Group()
         self.chosen.remove(group)
 
@@ -515,8 +678,137 @@ class Scheduler:
         for group in self.chosen:
             record = self.groups[group]
             for index in range(record.read, PAGES_PER_GROUP):
-                page = group * PAGES_PER_GROUP + index
-                if self.state[page] == FILLING:
-                    self.state[page] = SPILLED
+                place = self.place(group_index(group, index, self.slots))
+                if self.state[place] == FILLING:
+                    self.state[place] = SPILLED
             record.next_index = record.read
             record.pushed = record.read
+
+
+# Registers
+
+class Registers:
+    """Interrupt status, first error, counters and the group select."""
+
+    def __init__(self):
+        self.irq_status = 0
+        self.first_valid = False
+        self.first_kind = 0
+        self.first_page = 0
+        self.count_dropped = 0
+        self.count_errors = 0
+        self.group_sel = 0
+        self.hmb_base_lo = 0
+        self.hmb_base_hi = 0
+
+    def cycle(self, events=(), clear=0):
+        """Apply one core cycle of (kind, page) events and an IRQ_STATUS clear mask."""
+        bits = 0
+        for kind, _ in events:
+            bits |= 1 << kind
+        following = (self.irq_status & ~clear) | bits
+
+        # the lowest kind wins when the status was all zero
+        if self.irq_status == 0 and bits:
+            kind, page = min(events)
+            self.first_valid = True
+            self.first_kind = kind
+            self.first_page = 0 if kind == EVENT_FRAMING else page & INDEX_MASK
+        elif following == 0:
+            self.first_valid = False
+            self.first_kind = 0
+            self.first_page = 0
+
+        self.irq_status = following
+        self.count_dropped += bits & 1
+        self.count_errors += bin(bits >> 1).count("1")
+
+    def event(self, kind, page=0):
+        self.cycle([(kind, page)])
+
+    def first_error(self):
+        return (int(self.first_valid) << 31) | (self.first_kind << 16) | self.first_page
+
+    def write_group_sel(self, data, strobe=0xF):
+        """Write GROUP_SEL and return True when the write is refused (PSLVERR)."""
+        if not strobe & 1:
+            return False
+        value = data & GROUP_SEL_MASK
+        if value >= GROUPS:
+            return True
+        self.group_sel = value
+        return False
+
+    def write_hmb_base(self, low, high):
+        self.hmb_base_lo = low & HMB_BASE_LO_MASK
+        self.hmb_base_hi = high & 0xFF
+
+    def hmb_base(self):
+        return (self.hmb_base_hi << 32) | self.hmb_base_lo
+
+
+# Ingress
+
+class Ingress:
+    """Header and data beats at wp_in, judged against a scheduler."""
+
+    def __init__(self, scheduler, registers):
+        self.scheduler = scheduler
+        self.registers = registers
+        self.remaining = 0
+        self.keep = False
+        self.page = 0
+        self.beats = []
+        self.pages = []
+        self.cut = []
+
+    def beat(self, sop, data):
+        """Take one beat and return what became of it. WAIT leaves the header unread."""
+        if not sop:
+            return self.data_beat(data)
+
+        # a header ends the page under way
+        if self.remaining and self.keep:
+            self.registers.event(EVENT_INPUT_ABORT, self.page)
+            self.scheduler.abort(self.page)
+            self.cut.append(self.page)
+        self.remaining = 0
+
+        fields = parse_input_header(data)
+        page = fields["page"]
+        if fields["kind"] > KIND_RELEASE:
+            self.registers.event(EVENT_FRAMING)
+            return "framing"
+        if index_error(page, self.scheduler.slots):
+            self.registers.event(EVENT_INDEX_ERROR, page)
+            if fields["kind"] == KIND_PAGE:
+                self.start(page, keep=False)
+            return INDEX_ERROR
+        if fields["kind"] == KIND_RELEASE:
+            self.scheduler.release(self.scheduler.group_of(page))
+            return "release"
+
+        outcome = self.scheduler.header(page, fields["deadline"])
+        if outcome == DROP:
+            self.registers.event(EVENT_DROP, page)
+        if outcome != WAIT:
+            self.start(page, keep=outcome == ACCEPT)
+        return outcome
+
+    def start(self, page, keep):
+        self.page = page
+        self.keep = keep
+        self.remaining = PAGE_BEATS
+        self.beats = []
+
+    def data_beat(self, data):
+        if not self.remaining:
+            self.registers.event(EVENT_FRAMING)
+            return "framing"
+        self.remaining -= 1
+        if not self.keep:
+            return "discard"
+        self.beats.append(data)
+        if not self.remaining:
+            self.pages.append((self.page, self.beats))
+        return "data"

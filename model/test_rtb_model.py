@@ -225,11 +225,17 @@ class Framing(unittest.TestCase):
         self.assertEqual(rtb.beats_to_words(beats), words)
 
     def test_headers(self):
-        self.assertEqual(rtb.input_header(0x1A5, 0xBEEF), 0xBEEF_01A5)
-        self.assertEqual(rtb.release_header(7), 0x0000_1070)
-        fields = rtb.parse_input_header(0xBEEF_31A5)
-        self.assertEqual((fields["kind"], fields["page"], fields["group"]), (3, 0x1A5, 0x1A))
-        self.assertEqual(rtb.output_header(0x1A5, 0x1234, True), 0x1234_11A5)
+        self.assertEqual(rtb.input_header(0x3A5, 0xBEEF), 0xBEEF_03A5)
+        self.assertEqual(rtb.release_header(12, 1), 0x0000_1310)
+        fields = rtb.parse_input_header(0xBEEF_3DA5)
+        self.assertEqual((fields["kind"], fields["page"]), (3, 0x1A5))
+        self.assertEqual((fields["die"], fields["slot"]), (6, 2))
+        self.assertEqual(rtb.output_header(0x3A5, 0x1234, True), 0x1234_13A5)
+
+    def test_ignored_header_bits(self):
+        # bits [11:10] and [15:14] take no part in the index or the kind
+        fields = rtb.parse_input_header(0x0042_CC25)
+        self.assertEqual((fields["page"], fields["kind"], fields["deadline"]), (0x025, 0, 0x42))
 
     def test_output_page(self):
         beats = rtb.output_page(9, 0x55, [7] * rtb.PAGE_WORDS, error=True)
@@ -245,11 +251,14 @@ class Framing(unittest.TestCase):
 class HostMemory(unittest.TestCase):
 
     def test_chunk_addresses(self):
-        base = 0x12_3400_0000 & ~(rtb.HMB_BYTES - 1)
+        base = 0x12_3400_0000 & ~(rtb.BASE_ALIGN - 1)
         self.assertEqual(rtb.chunk_address(base, 0, 0), base)
         self.assertEqual(rtb.chunk_address(base, 511, 3), base + 0xFFE000)
+        self.assertEqual(rtb.chunk_address(base, 767, 3), base + 0x17FE000)
         with self.assertRaises(ValueError):
             rtb.chunk_address(base + 0x1000, 0, 0)
+        with self.assertRaises(ValueError):
+            rtb.chunk_address(base, 768, 0)
 
     def test_burst_split(self):
         base = 0x01_0000_0000
@@ -262,6 +271,223 @@ class HostMemory(unittest.TestCase):
             self.assertEqual(address // 4096, (address + 32 * beats - 1) // 4096)
         self.assertEqual(rtb.chunk_bursts(base, 0, 0, 16), [(base, 16)])
         self.assertEqual(len(rtb.chunk_bursts(base, 0, 0, 17)), 2)
+
+
+class WindowT1(unittest.TestCase):
+
+    TOP = 0xFF_FE00_0000
+    BIT25 = 1 << 25
+    SAMPLES = (0, 256, 511, 512, 767)
+
+    def test_sample_pages(self):
+        expected = {
+            self.TOP: [0xFF_FE00_0000, 0xFF_FE80_0000, 0xFF_FEFF_8000, 0xFF_FF00_0000, 0xFF_FF7F_8000],
+            self.BIT25: [0x00_0200_0000, 0x00_0280_0000, 0x00_02FF_8000, 0x00_0300_0000, 0x00_037F_8000],
+        }
+        for base, addresses in expected.items():
+            for place, address in zip(self.SAMPLES, addresses):
+                with self.subTest(base=hex(base), page=place):
+                    self.assertEqual(rtb.chunk_address(base, place, 0), address)
+
+    def test_bases_off_32_mb_refused(self):
+        # bit 23 alone, bit 24 alone and the old highest base of 0xFF_FF00_0000
+        for base in (0x00_0080_0000, 0x00_0100_0000, 0xFF_FF00_0000, 1 << 40):
+            with self.subTest(base=hex(base)):
+                with self.assertRaises(ValueError):
+                    rtb.check_base(base)
+        for base in (0, self.BIT25, self.TOP):
+            rtb.check_base(base)
+
+    def test_every_burst_in_window(self):
+        for base in (self.TOP, self.BIT25):
+            starts = set()
+            for place in range(rtb.PAGES):
+                for chunk in range(rtb.CHUNKS_PER_PAGE):
+                    for address, beats in rtb.chunk_bursts(base, place, chunk, rtb.MAX_CHUNK_BEATS):
+                        last = address + beats * rtb.BEAT_BYTES - 1
+                        self.assertEqual(address & 0x1FF, 0)
+                        self.assertGreaterEqual(address, base)
+                        self.assertLess(last, base + rtb.HMB_BYTES)
+                        self.assertEqual(address >> 25, base >> 25)
+                        starts.add(address)
+            with self.subTest(base=hex(base)):
+                self.assertEqual(len(starts), rtb.PAGES * rtb.CHUNKS_PER_PAGE * 9)
+
+    def test_no_two_pages_share_an_address(self):
+        # every page's 32 KB slot, taken through its raw index
+        places = [rtb.hmb_page(index) for index in range(1 << rtb.INDEX_BITS) if not rtb.index_error(index)]
+        self.assertEqual(sorted(places), list(range(rtb.PAGES)))
+        addresses = {rtb.chunk_address(self.TOP, place, 0) for place in places}
+        self.assertEqual(len(addresses), rtb.PAGES)
+
+    def test_window_size(self):
+        self.assertEqual(rtb.HMB_BYTES, 24 << 20)
+        last = rtb.chunk_address(self.TOP, 767, 3) + rtb.MAX_CHUNK_BEATS * rtb.BEAT_BYTES - 1
+        self.assertEqual(last, self.TOP + 0x17F_F07F)
+        self.assertLess(last, 1 << rtb.AXI_ADDR_BITS)
+
+    def test_base_register(self):
+        registers = rtb.Registers()
+        registers.write_hmb_base(0xFFFF_FFFF, 0xFF)
+        self.assertEqual(registers.hmb_base(), self.TOP)
+        registers.write_hmb_base(0x0200_0000, 0)
+        self.assertEqual(registers.hmb_base(), self.BIT25)
+        registers.write_hmb_base(0x0180_0000, 0)
+        self.assertEqual(registers.hmb_base_lo, 0)
+
+
+class IndexFieldsT2(unittest.TestCase):
+
+    def test_group_numbers(self):
+        seen = {}
+        for die in range(rtb.DIES):
+            for slot in range(rtb.SLOTS):
+                index = rtb.page_index(die, slot, 3, 2)
+                group = rtb.group_number(index)
+                self.assertEqual(group, 3 * die + slot)
+                self.assertEqual(rtb.hmb_page(index), 48 * die + 16 * slot + 14)
+                self.assertEqual(rtb.index_of_hmb_page(rtb.hmb_page(index)), index)
+                seen[group] = (die, slot)
+        self.assertEqual(sorted(seen), list(range(rtb.GROUPS)))
+        self.assertEqual(seen[47], (15, 2))
+
+    def test_slot_3_is_an_index_error(self):
+        for die in (0, 9, 15):
+            index = rtb.page_index(die, 3, 1, 2)
+            self.assertTrue(rtb.index_error(index))
+            with self.assertRaises(ValueError):
+                rtb.group_number(index)
+            scheduler = rtb.Scheduler()
+            self.assertEqual(scheduler.header(index, 5), rtb.INDEX_ERROR)
+            self.assertEqual((scheduler.pages_held(), scheduler.dropped), (0, 0))
+
+    def test_slot_3_header_and_its_beats(self):
+        print("model: slot-3 header with 512 beats, then a good page", flush=True)
+        scheduler = rtb.Scheduler()
+        registers = rtb.Registers()
+        ingress = rtb.Ingress(scheduler, registers)
+        bad = rtb.page_index(9, 3, 0, 1)
+        self.assertEqual(ingress.beat(1, rtb.input_header(bad, 7)), rtb.INDEX_ERROR)
+        outcomes = {ingress.beat(0, beat) for beat in range(rtb.PAGE_BEATS)}
+        self.assertEqual(outcomes, {"discard"})
+
+        good = rtb.page_index(9, 1, 0, 1)
+        self.assertEqual(ingress.beat(1, rtb.input_header(good, 7)), rtb.ACCEPT)
+        data = [beat * 3 + 1 for beat in range(rtb.PAGE_BEATS)]
+        for value in data:
+            ingress.beat(0, value)
+        self.assertEqual(ingress.pages, [(good, data)])
+        self.assertEqual(registers.irq_status, 1 << rtb.EVENT_INDEX_ERROR)
+        self.assertEqual((registers.count_errors, registers.count_dropped), (1, 0))
+        self.assertEqual(registers.first_error(), 0x8006_0000 | bad)
+
+    def test_header_ends_a_slot_3_discard(self):
+        scheduler = rtb.Scheduler()
+        registers = rtb.Registers()
+        ingress = rtb.Ingress(scheduler, registers)
+        ingress.beat(1, rtb.input_header(rtb.page_index(2, 3, 0, 0)))
+        for beat in range(100):
+            ingress.beat(0, beat)
+        self.assertEqual(ingress.beat(1, rtb.input_header(rtb.page_index(2, 0, 0, 0))), rtb.ACCEPT)
+        self.assertEqual(registers.irq_status, 1 << rtb.EVENT_INDEX_ERROR)
+
+        # a slot-3 header inside an accepted page cuts that page short
+        self.assertEqual(ingress.beat(1, rtb.input_header(rtb.page_index(2, 3, 0, 1))), rtb.INDEX_ERROR)
+        self.assertEqual(ingress.cut, [rtb.page_index(2, 0, 0, 0)])
+        self.assertEqual(registers.irq_status, (1 << rtb.EVENT_INDEX_ERROR) | (1 << rtb.EVENT_INPUT_ABORT))
+        self.assertEqual(registers.count_errors, 3)
+
+    def test_slot_3_release(self):
+        scheduler = rtb.Scheduler()
+        registers = rtb.Registers()
+        ingress = rtb.Ingress(scheduler, registers)
+        self.assertEqual(ingress.beat(1, rtb.release_header(4, 3)), rtb.INDEX_ERROR)
+        self.assertFalse(any(group.released for group in scheduler.groups))
+        self.assertEqual(registers.first_error(), 0x8006_0000 | 0x130)
+        self.assertEqual(ingress.beat(0, 0), "framing")
+
+    def test_release_names_its_own_group(self):
+        # die 12 slot 1 and die 4 slot 1 differ only in index bit 9
+        scheduler = rtb.Scheduler()
+        registers = rtb.Registers()
+        ingress = rtb.Ingress(scheduler, registers)
+        twin = scheduler.group_of(rtb.page_index(4, 1, 0, 0))
+        spill_group(scheduler, twin, 10, release=False)
+        self.assertEqual(ingress.beat(1, rtb.release_header(12, 1)), "release")
+        self.assertTrue(scheduler.groups[37].released)
+        self.assertFalse(scheduler.groups[twin].released)
+        self.assertIsNone(scheduler.next_fill())
+
+    def test_first_error_keeps_ten_bits(self):
+        # die 9 slot 1 plane 2 page 3 would read as die 1 in nine bits
+        registers = rtb.Registers()
+        registers.event(rtb.EVENT_WRITE_ERROR, 0x25B)
+        self.assertEqual(registers.first_error(), 0x8001_025B)
+
+        # page 15 of every group
+        for group in range(rtb.GROUPS):
+            registers.cycle(clear=(1 << rtb.EVENTS) - 1)
+            self.assertEqual(registers.first_error(), 0)
+            page = rtb.group_index(group, 15)
+            registers.event(rtb.EVENT_WRITE_ERROR, page)
+            with self.subTest(group=group):
+                self.assertEqual(registers.first_error(), 0x8001_0000 | page)
+        self.assertEqual(registers.count_errors, 1 + rtb.GROUPS)
+
+    def test_lower_kind_wins(self):
+        registers = rtb.Registers()
+        registers.cycle([(rtb.EVENT_INDEX_ERROR, 0x3F0), (rtb.EVENT_DROP, 0x2A5)])
+        self.assertEqual(registers.first_error(), 0x8000_02A5)
+        self.assertEqual((registers.count_dropped, registers.count_errors), (1, 1))
+
+    def test_group_select(self):
+        registers = rtb.Registers()
+        for group in range(rtb.GROUPS):
+            self.assertFalse(registers.write_group_sel(group))
+            self.assertEqual(registers.group_sel, group)
+        for value in range(rtb.GROUPS, 64):
+            with self.subTest(value=value):
+                self.assertTrue(registers.write_group_sel(value))
+                self.assertEqual(registers.group_sel, 47)
+        self.assertFalse(registers.write_group_sel(0x3F, strobe=0xE))
+        self.assertFalse(registers.write_group_sel(0x45))
+        self.assertEqual(registers.group_sel, 5)
+
+
+class Descriptors(unittest.TestCase):
+
+    def test_three_to_a_row(self):
+        fields = set()
+        for index in range(1 << rtb.INDEX_BITS):
+            if not rtb.index_error(index):
+                fields.add((rtb.descriptor_row(index), rtb.index_fields(index)[1]))
+        self.assertEqual(len(fields), rtb.PAGES)
+        self.assertEqual({row for row, _ in fields}, set(range(rtb.DESCRIPTOR_ROWS)))
+        self.assertLessEqual(rtb.SLOTS * rtb.DESCRIPTOR_BITS, rtb.ROW_BITS)
+
+    def test_merge_keeps_neighbours(self):
+        memory = rtb.DescriptorMemory()
+        pages = [rtb.page_index(7, slot, 2, 1) for slot in range(rtb.SLOTS)]
+        values = [rtb.pack_descriptor(rtb.STATE_SPILLED, [slot + 1, 132, 4, 0x80]) for slot in range(rtb.SLOTS)]
+        for page, value in zip(pages, values):
+            memory.store(page, value)
+        memory.store(pages[1], rtb.pack_descriptor(rtb.STATE_ERROR, [9, 9, 9, 9]))
+        self.assertEqual(memory.load(pages[0]), values[0])
+        self.assertEqual(memory.load(pages[2]), values[2])
+        self.assertEqual(rtb.unpack_descriptor(memory.load(pages[1])), (rtb.STATE_ERROR, [9, 9, 9, 9]))
+        self.assertEqual(memory.rows[rtb.descriptor_row(pages[0])] >> 126, 0)
+
+    def test_three_accesses_a_page(self):
+        scheduler = rtb.Scheduler()
+        group = 29
+        for member, page in enumerate(scheduler.pages_of(group)):
+            scheduler.header(page, 3)
+            scheduler.spill_done(page, lengths=[member, 4, 132, 17])
+        scheduler.release(group)
+        order = fill_all(scheduler)
+        self.assertEqual([item.lengths[0] for item in order], list(range(16)))
+        memory = scheduler.descriptors
+        self.assertEqual((memory.reads, memory.writes), (32, 16))
 
 
 def fill_all(scheduler):
@@ -294,11 +520,24 @@ class DeadlineOrder(unittest.TestCase):
         order = fill_all(scheduler)
 
         # 0xFFF0 comes before 0x0005 modulo 2^16, and group 2 wins the tie with group 3
-        groups = [item.page >> 4 for item in order[::16]]
+        groups = [scheduler.group_of(item.page) for item in order[::16]]
         self.assertEqual(groups, [2, 3, 1, 9])
         self.assertEqual([item.page for item in order[:16]], list(range(32, 48)))
         self.assertEqual(scheduler.pages_held(), 0)
         self.assertEqual(scheduler.delivered, 64)
+
+    def test_all_48_groups(self):
+        print("model: earliest deadline over 48 groups with wrap", flush=True)
+        scheduler = rtb.Scheduler()
+        deadlines = {}
+        for group in range(rtb.GROUPS):
+            deadlines[group] = (0xFFE0 + 3 * ((group * 29 % rtb.GROUPS) // 2)) & 0xFFFF
+            spill_group(scheduler, group, deadlines[group])
+        self.assertEqual(scheduler.pages_held(), rtb.PAGES)
+        order = [scheduler.group_of(item.page) for item in fill_all(scheduler)[::16]]
+        expected = sorted(range(rtb.GROUPS), key=lambda group: ((deadlines[group] - 0xFFE0) & 0xFFFF, group))
+        self.assertEqual(order, expected)
+        self.assertEqual(scheduler.delivered, rtb.PAGES)
 
     def test_compare(self):
         self.assertTrue(rtb.deadline_before(0xFFFF, 0x0000))
@@ -311,20 +550,21 @@ class DeadlineOrder(unittest.TestCase):
         scheduler = rtb.Scheduler()
         spill_group(scheduler, 0, 100, release=False)
         spill_group(scheduler, 5, 200)
-        self.assertEqual(scheduler.next_fill().page, 80)
+        self.assertEqual(scheduler.next_fill().page, 0x060)
         self.assertEqual(scheduler.group_status(0)["present"], 0xFFFF)
         self.assertFalse(scheduler.group_status(0)["released"])
 
     def test_release_before_complete(self):
         scheduler = rtb.Scheduler()
         scheduler.release(4)
-        for page in range(64, 79):
+        pages = scheduler.pages_of(4)
+        for page in pages[:15]:
             scheduler.header(page, 10)
             scheduler.spill_done(page)
         self.assertIsNone(scheduler.next_fill())
-        scheduler.header(79, 10)
-        scheduler.spill_done(79)
-        self.assertEqual(scheduler.next_fill().page, 64)
+        scheduler.header(pages[15], 10)
+        scheduler.spill_done(pages[15])
+        self.assertEqual(scheduler.next_fill().page, 0x050)
 
     def test_chosen_group_finishes_first(self):
         scheduler = rtb.Scheduler()
@@ -334,7 +574,7 @@ class DeadlineOrder(unittest.TestCase):
         scheduler.read_out(first.page)
         spill_group(scheduler, 7, 100)
         order = [first] + fill_all(scheduler)
-        self.assertEqual([item.page >> 4 for item in order[:17]], [6] * 16 + [7])
+        self.assertEqual([scheduler.group_of(item.page) for item in order[:17]], [6] * 16 + [7])
 
     def test_deadline_from_first_page(self):
         scheduler = rtb.Scheduler()
@@ -380,27 +620,143 @@ class Admission(unittest.TestCase):
     def test_aborted_page(self):
         scheduler = rtb.Scheduler()
         scheduler.release(3)
-        for page in range(48, 64):
+        pages = scheduler.pages_of(3)
+        for page in pages:
             scheduler.header(page, 60)
-        scheduler.abort(50)
-        self.assertEqual(scheduler.header(50, 61), rtb.WAIT)
-        for page in range(48, 64):
+        scheduler.abort(pages[2])
+        self.assertEqual(scheduler.header(pages[2], 61), rtb.WAIT)
+        for page in pages:
             scheduler.spill_done(page)
         self.assertEqual(scheduler.group_status(3)["present"], 0xFFFF & ~(1 << 2))
         self.assertIsNone(scheduler.next_fill())
         self.assertEqual(scheduler.spilled, 16)
-        self.assertEqual(scheduler.header(50, 61), rtb.ACCEPT)
-        scheduler.spill_done(50)
+        self.assertEqual(scheduler.header(pages[2], 61), rtb.ACCEPT)
+        scheduler.spill_done(pages[2])
         self.assertEqual(len(fill_all(scheduler)), 16)
 
     def test_aborted_only_page_clears_deadline(self):
         scheduler = rtb.Scheduler()
-        scheduler.header(100, 11)
-        scheduler.abort(100)
-        scheduler.spill_done(100)
-        self.assertFalse(scheduler.group_status(6)["deadline_valid"])
-        scheduler.header(101, 12)
-        self.assertEqual(scheduler.group_status(6)["deadline"], 12)
+        scheduler.header(0x064, 11)
+        scheduler.abort(0x064)
+        scheduler.spill_done(0x064)
+        self.assertFalse(scheduler.group_status(5)["deadline_valid"])
+        scheduler.header(0x065, 12)
+        self.assertEqual(scheduler.group_status(5)["deadline"], 12)
+
+
+class Sequencer:
+    """Foggy and fine passes of the write-path sequencer, wordline by wordline."""
+
+    def __init__(self, scheduler):
+        self.scheduler = scheduler
+        self.slots = scheduler.slots
+        self.released = set()
+        self.drops = []
+        self.most_groups = 0
+
+    def foggy(self, die, wordline, deadline):
+        for member in range(rtb.PAGES_PER_GROUP):
+            page = rtb.page_index(die, wordline % self.slots, member >> 2, member & 3)
+            outcome = self.scheduler.header(page, deadline)
+            if outcome == rtb.ACCEPT:
+                self.scheduler.spill_done(page)
+            else:
+                self.drops.append((die, wordline, outcome))
+        self.note_groups(die)
+
+        # wordline n may be filled once foggy n+2 has been sent
+        if wordline >= 2:
+            self.release(die, wordline - 2)
+
+    def release(self, die, wordline):
+        if (die, wordline) not in self.released:
+            self.released.add((die, wordline))
+            self.scheduler.release(self.slots * die + wordline % self.slots)
+
+    def fine(self):
+        """Fill and read out the next group, and return its number."""
+        group = None
+        for _ in range(rtb.PAGES_PER_GROUP):
+            item = self.scheduler.next_fill()
+            if item is None:
+                return None
+            group = self.scheduler.group_of(item.page)
+            self.scheduler.pushed(item.page)
+            self.scheduler.read_out(item.page)
+        return group
+
+    def note_groups(self, die):
+        held = sum(self.scheduler.group_held(self.slots * die + slot) for slot in range(self.slots))
+        self.most_groups = max(self.most_groups, held)
+
+
+def program_order(wordlines):
+    """Return one die's passes: foggy 0, foggy 1, foggy 2, fine 0, foggy 3, fine 1, ..."""
+    steps = [("foggy", 0), ("foggy", 1)]
+    for wordline in range(2, wordlines):
+        steps += [("foggy", wordline), ("fine", wordline - 2)]
+    return steps + [("fine", wordlines - 2), ("fine", wordlines - 1)]
+
+
+class SlotRule(unittest.TestCase):
+
+    WORDLINES = 7
+
+    def run_one_die(self, scheduler):
+        sequencer = Sequencer(scheduler)
+        filled = []
+        for kind, wordline in program_order(self.WORDLINES):
+            if kind == "foggy":
+                sequencer.foggy(5, wordline, 0x100 * wordline)
+                continue
+            sequencer.release(5, wordline)
+            filled.append(sequencer.fine())
+            if sequencer.drops:
+                break
+        return sequencer, filled
+
+    def test_one_die_three_slots(self):
+        print("model: one die through seven wordlines, three slots", flush=True)
+        scheduler = rtb.Scheduler()
+        sequencer, filled = self.run_one_die(scheduler)
+        self.assertEqual(sequencer.drops, [])
+        self.assertEqual(sequencer.most_groups, 3)
+        self.assertEqual(filled, [15 + wordline % 3 for wordline in range(self.WORDLINES)])
+        self.assertEqual(scheduler.delivered, 16 * self.WORDLINES)
+        self.assertEqual(scheduler.pages_held(), 0)
+
+    def test_one_die_two_slots_drops_foggy_2(self):
+        print("model: the same order with two slots a die", flush=True)
+        sequencer, _ = self.run_one_die(rtb.Scheduler(slots=2))
+        self.assertEqual(sequencer.drops[0], (5, 2, rtb.DROP))
+        self.assertEqual(len(sequencer.drops), rtb.PAGES_PER_GROUP)
+
+    def test_sixteen_dies_interleaved(self):
+        print("model: 16 dies interleaved through seven wordlines", flush=True)
+        scheduler = rtb.Scheduler()
+        sequencer = Sequencer(scheduler)
+
+        # deadlines wrap modulo 2^16 and do not follow the group numbers
+        def deadline(die, wordline):
+            return (0xFF00 + 64 * wordline + 4 * (die * 7 % rtb.DIES)) & 0xFFFF
+
+        for kind, wordline in program_order(self.WORDLINES):
+            if kind == "foggy":
+                for die in range(rtb.DIES):
+                    sequencer.foggy(die, wordline, deadline(die, wordline))
+                if wordline == 2:
+                    self.assertEqual(scheduler.pages_held(), rtb.PAGES)
+                continue
+            for die in range(rtb.DIES):
+                sequencer.release(die, wordline)
+            groups = [sequencer.fine() for _ in range(rtb.DIES)]
+            dies = sorted(range(rtb.DIES), key=lambda die: (deadline(die, wordline) - 0xFF00) & 0xFFFF)
+            with self.subTest(wordline=wordline):
+                self.assertEqual(groups, [3 * die + wordline % 3 for die in dies])
+
+        self.assertEqual(sequencer.drops, [])
+        self.assertEqual(sequencer.most_groups, 3)
+        self.assertEqual(scheduler.delivered, rtb.DIES * 16 * self.WORDLINES)
 
 
 class NfiReset(unittest.TestCase):

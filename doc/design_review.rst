@@ -38,8 +38,8 @@ First review
    * - R4
      - Two wordline slots a die cannot hold the program order. Die 0 fills both slots with WL0 and WL1, and the foggy data of WL2 arrives before the fine program of WL0 frees a slot, so three wordlines (768 pages) must be held against 512.
      - critical
-     - None within the requirements, which fix both the order and the 512 pages. A slot is reused only after its whole group has left, and a page for a busy slot is dropped and reported. The conflict stays open for the customer.
-     - ``deadline``, which sends a third wordline to a die. Its pages are dropped, FIRST_ERROR names them, and other groups are unaffected.
+     - Three wordline slots a die, 768 pages, with the descriptors three to a row in the same two descriptor SRAMs. The 512 pages of the requirements are the two wordlines a die that wait between passes, and the third slot takes the wordline whose foggy pass is under way. The sequencer sends foggy wordline *n* in slot *n* mod 3.
+     - ``foggy_fine``, with one die alone through seven wordlines in the program order and then all 16 dies interleaved. No page is dropped, and foggy *n* + 3 is accepted in slot *n* mod 3 right after fine *n* is read. The model's slot-rule tests show that two slots drop foggy WL2.
    * - R5
      - The PDK's model of ``fakeram_256x64`` ORs each write into the old word and reads X while disabled. Ring beat 0 rewritten for the second page reads old OR new, and descriptor states OR together and never read as free.
      - major
@@ -129,9 +129,9 @@ cases.
      - ``deadline``, in which a complete group that is not released is never filled.
    * - 2
      - Three wordline slots a die would resolve R4, but the requirements fix 512 pages.
-     - critical (requirements conflict)
-     - Not built. The conflict stays open as in R4.
-     - ``deadline``, as R4.
+     - critical
+     - Built, as R4. The 512 pages that the requirements count are the two wordlines a die between passes, so the third slot eases no requirement.
+     - ``foggy_fine``, as R4.
    * - 3
      - Gating the nfi-side FIFO ports asynchronously by the core reset could cut ``wp_in_ready`` or ``wp_out_valid`` part way through an nfi_clk cycle, so the sequencer might see a transfer that the block did not.
      - major
@@ -152,3 +152,47 @@ cases.
      - major
      - The page returns to free once its chunks are acknowledged, and GROUP_STATUS shows which pages of a group are missing.
      - ``reset_nfi`` in mid-page, and ``errors`` with a header inside a page.
+
+Review of the three-slot change
+-------------------------------
+
+The change to three wordline slots a die (768 pages, 48 groups, a 2-bit slot
+field with slot 3 illegal, and 768 descriptors in the same two descriptor SRAMs)
+was reviewed by reading it against the requirements, the architecture plan and
+the specification, in one pass over ordinary operation, limits and errors, and
+budgets. It found three faults, and the specification now holds their fixes. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A 24 MB window on an 8 MB alignment breaks the base register and the address path. With HMB_BASE_LO keeping bits [31:24], a base of 0x00_0080_0000 loses bit 23 and pages 0 to 255 land below the buffer. With bit 23 of the base set and the address formed by joining base and offset, page 256 (offset 0x80_0000) lands on page 0. A base of 0xFF_FF00_0000 wraps page 512 to address 0.
+     - critical
+     - The window is 24 MB at the start of a 32 MB-aligned region. HMB_BASE keeps bits [39:25], and the address is the base joined to a 25-bit offset, with no carry and no wrap.
+     - ``hmb_window``, with a base of only bit 25 read back and spills of pages 0, 256, 511, 512 and 767 at the highest base (0xFF_FE00_0000). In every run the AXI slave asserts that each AW and AR address lies in [ACTIVE_BASE, ACTIVE_BASE + 24 MB) with bits [8:0] zero, and the scoreboard checks that no two pages share an HMB address. The model's tests check the same pages, every burst of the 768 pages and the refusal of a base off 32 MB.
+   * - T2
+     - Fields sized for 512 pages and 32 groups alias. FIRST_ERROR[8:0] stores die 9's page 0x25B as 0x05B (die 1). GROUP_SEL[4:0] turns group 47 into 15. A release beat decoded from [8:4] releases die 4 slot 1 for die 12 slot 1, and the complete group released too early then holds the output for every die. A slot-3 header has no error bit, and its 512 data beats count as 512 framing errors.
+     - major
+     - The page index is [9:0] and the group [9:4] in every header and in the release beat. FIRST_ERROR holds the raw 10-bit index, and GROUP_SEL is [5:0] and refuses 48 to 63 with PSLVERR. Slot 3 is an index error with its own status bit and first-error kind, counted once, and its data beats are consumed as for a dropped page.
+     - ``index_fields``, with a write error on page 15 of each of the 48 groups checked against FIRST_ERROR, GROUP_SEL stepped over 0 to 47 with one page in each group and 48 to 63 refused, a release for each group with die[3] set while its twin with die[3] clear is complete (the twin stays unreleased), and one slot-3 header with its 512 beats (exactly one index error, no framing error, the next page intact). The model's tests check the group numbers, the slot-3 cases and the 10-bit FIRST_ERROR.
+   * - T3
+     - Keeping the page state and error bits of 768 pages in flops would cost 7,680 flops and a 768-way read mux, about 16,000 to 23,000 cells, which takes the block well past 80,000 cells and about 6,000 um² of core.
+     - minor
+     - Three 42-bit descriptors share one row of both descriptor SRAMs, written by read, merge and write, ordered against every other access to that row. Only the group state stays in flops.
+     - Synthesis of the scheduler at 48 groups against the estimate of 1,500 to 2,500 cells added, and the outline derived again at 62% starting utilization. The model's tests check the packing and the three descriptor accesses a page.
+
+The same pass also found these sound: the foggy-fine order with one die and with
+all 16 under the slot rule *n* mod 3, in which foggy *n* + 3 waits only for the
+few cycles that free its slot, the release handling, the earliest-deadline
+choice over 48 groups spread over several core cycles with ties to the lower
+group number, 4 KB and 512-byte burst alignment in the 24 MB window, the
+descriptor fit (32,256 of 32,768 bits), the descriptor accesses per page against
+the 512 core cycles of a page, the 256-cycle descriptor clear after a core reset,
+the resets, STOP and START, deadline wrap, and the register map.

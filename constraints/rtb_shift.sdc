@@ -9,8 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # mux through both leg gates.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift the chains.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its paths to the scan flops and to the test enables of the clock
+# gates are timed against the tester clock, for shift and capture alike.
 
 # The AXI clock port carries the tester clock forwarded from the core tree, as in the other modes.
 create_generated_clock -name axi_aclk -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports axi_aclk]

@@ -43,9 +43,11 @@ proc swap_scan_flops {} {
 }
 
 # Synthesis ties the test enable of every clock gate that it infers low. Connect those to
-# scan_mode, as the instantiated gates are, so that every scan flop is clocked in shift.
+# scan_en, as the instantiated entry gates are, so that shift clocks every scan flop and capture
+# tests each gate's enable. The two leg gates of the core clock mux keep scan_mode.
 proc connect_gate_test_enables {} {
   global block
+  set scan_enable [[$block findBTerm scan_en] getNet]
   set scan_mode [[$block findBTerm scan_mode] getNet]
   set count 0
   set tied {}
@@ -53,16 +55,16 @@ proc connect_gate_test_enables {} {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set test_enable [$inst findITerm SE]
     set net [$test_enable getNet]
-    if {$net eq $scan_mode} continue
+    if {$net eq $scan_enable || $net eq $scan_mode} continue
     if {$net ne "NULL"} {
       $test_enable disconnect
       lappend tied $net
     }
-    $test_enable connect $scan_mode
+    $test_enable connect $scan_enable
     incr count
   }
   foreach net [lsort -unique $tied] { remove_dead_logic $net }
-  puts "scan: $count inferred clock gates get scan_mode as test enable"
+  puts "scan: $count inferred clock gates get scan_en as test enable"
 }
 
 # Stitch the chains by location: 6 chains over the core_clk flops, one over nfi_clk and one over

@@ -21,9 +21,9 @@ proc read_libraries {} {
 }
 
 # Free scan_en and scan_mode in mode full. Repair then also sees the shift paths into the scan
-# inputs and pads them for hold, and buffers the scan_mode tree to the test enables of all 625
-# clock gates, whose slew it skips while the net is held constant. The test enables of the two
-# mux legs stay low, so that the low-power leg remains closed.
+# inputs and pads them for hold, and buffers the scan_en tree to the scan flops and to the test
+# enables of the clock gates, whose slew it skips while the net is held constant. The test
+# enables of the two mux legs stay low, so that the low-power leg remains closed.
 proc free_scan_controls {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set_case_analysis 0 [get_pins -hierarchical {*sys_gate.gate_cell/SE *lp_gate.gate_cell/SE}]

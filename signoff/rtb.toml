@@ -3,10 +3,14 @@ include = "signoff/rtb.limits.toml"
 design = "design.json"
 patience = 3
 
+# build folder of the layout under judgement
+[vars]
+build = "build/rtb"
+
 [files]
-synth = "build/rtb/synth.v"
-def = "build/rtb/final.def"
-gds = "build/rtb/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]

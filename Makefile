@@ -20,7 +20,7 @@ export NETLIST := $(BUILD)/synth.v
 
 MODE_SDC_FILES := constraints/rtb_full.sdc constraints/rtb_low.sdc constraints/rtb_shift.sdc
 
-.PHONY: synth floorplan place cts route gds picture check-floorplan check-slvt check-clocks clean-flow FORCE
+.PHONY: synth floorplan place cts route gds picture grid-picture check-floorplan check-slvt check-clocks clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -29,6 +29,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: $(BUILD)/layout.png
+grid-picture: $(BUILD)/power_grid.png
 
 # Each stage runs again only when the content of its inputs changes. A stamp holds their
 # checksums and the tool versions, and is rewritten only when those differ.
@@ -78,8 +79,13 @@ $(BUILD)/final.odb: $(BUILD)/route.inputs
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(BUILD)/final.def $@
 
-$(BUILD)/layout.png: $(BUILD)/final.gds scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(BUILD)/final.gds $@
+# Pictures of the routed layout. They read the routed DEF as it stands, so that a copied
+# layout can be drawn without running its stages again.
+$(BUILD)/layout.png: $(BUILD)/final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/final.def $@
+
+$(BUILD)/power_grid.png: $(BUILD)/final.def scripts/grid_picture.py scripts/layout_picture.py
+	python3 scripts/grid_picture.py $(BUILD)/final.def $@
 
 # Hand-off views of the routed block. Each corner's timing model and SPEF come from a session
 # of their own, with only that corner's libraries loaded.

@@ -56,9 +56,9 @@
       "+test=reset_nfi",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=low_mode",
       "+test=staging_stress",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=foggy_fine"
     ]
   },
   "spec": "doc/spec.rst",

@@ -118,6 +118,18 @@ foreach inst $output_fifo index {0 1 2 3} {
 }
 set fifo_right [expr {[lindex $columns 1] + $fifo_width}]
 
+# Keep cells out of the channels between stacked FIFO register files, which the pass-through
+# bus and the FIFO data cross on the horizontal layers.
+foreach column {0 1} {
+  set stack [list [lindex $output_fifo [expr {2 * $column}]] [lindex $output_fifo [expr {2 * $column + 1}]] \
+    [lindex $input_fifo [expr {2 * $column + 1}]] [lindex $input_fifo [expr {2 * $column}]]]
+  foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+    set box [$lower getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [[$upper getBBox] yMin]]
+    $blockage setSoft
+  }
+}
+
 # Staging banks stand in two rows of four along the north and south edges, in back-to-back
 # pairs whose pins face a shared channel that opens onto the crossbar between the rows.
 # The descriptor SRAM closes each row at its east end, pins toward the scheduler.

@@ -146,7 +146,7 @@ cases.
      - With an enable bit in the pclk domain, an APB reset alone cleared the enable, and enabling again reloaded the reset configuration under pages still held.
      - major
      - The core takes START and STOP commands, loads its active copy only on START from IDLE, and shows that copy in ``ACTIVE_*``.
-     - ``reset_apb``, and ``low_mode`` with STOP and START.
+     - ``reset_apb``, and ``mode_switch`` with STOP and START in mode low.
    * - 6
      - An accepted page cut short at the input had no defined end state. Its slot could stay busy for good, and its group could never complete.
      - major
@@ -176,12 +176,12 @@ requirement was eased.
      - A 24 MB window on an 8 MB alignment breaks the base register and the address path. With HMB_BASE_LO keeping bits [31:24], a base of 0x00_0080_0000 loses bit 23 and pages 0 to 255 land below the buffer. With bit 23 of the base set and the address formed by joining base and offset, page 256 (offset 0x80_0000) lands on page 0. A base of 0xFF_FF00_0000 wraps page 512 to address 0.
      - critical
      - The window is 24 MB at the start of a 32 MB-aligned region. HMB_BASE keeps bits [39:25], and the address is the base joined to a 25-bit offset, with no carry and no wrap.
-     - ``hmb_window``, with a base of only bit 25 read back and spills of pages 0, 256, 511, 512 and 767 at the highest base (0xFF_FE00_0000). In every run the AXI slave asserts that each AW and AR address lies in [ACTIVE_BASE, ACTIVE_BASE + 24 MB) with bits [8:0] zero, and the scoreboard checks that no two pages share an HMB address. The model's tests check the same pages, every burst of the 768 pages and the refusal of a base off 32 MB.
+     - ``errors``, with a base of only bit 25 read back, and ``mode_switch``, which ends with spills of pages 0, 256, 511, 512 and 767 at the highest base (0xFF_FE00_0000). In every run the AXI slave asserts that each AW and AR address lies in [ACTIVE_BASE, ACTIVE_BASE + 24 MB) with bits [8:0] zero, and the scoreboard checks that no two pages share an HMB address. The model's tests check the same pages, every burst of the 768 pages and the refusal of a base off 32 MB.
    * - T2
      - Fields sized for 512 pages and 32 groups alias. FIRST_ERROR[8:0] stores die 9's page 0x25B as 0x05B (die 1). GROUP_SEL[4:0] turns group 47 into 15. A release beat decoded from [8:4] releases die 4 slot 1 for die 12 slot 1, and the complete group released too early then holds the output for every die. A slot-3 header has no error bit, and its 512 data beats count as 512 framing errors.
      - major
      - The page index is [9:0] and the group [9:4] in every header and in the release beat. FIRST_ERROR holds the raw 10-bit index, and GROUP_SEL is [5:0] and refuses 48 to 63 with PSLVERR. Slot 3 is an index error with its own status bit and first-error kind, counted once, and its data beats are consumed as for a dropped page.
-     - ``index_fields``, with a write error on page 15 of each of the 48 groups checked against FIRST_ERROR, GROUP_SEL stepped over 0 to 47 with one page in each group and 48 to 63 refused, a release for each group with die[3] set while its twin with die[3] clear is complete (the twin stays unreleased), and one slot-3 header with its 512 beats (exactly one index error, no framing error, the next page intact). The model's tests check the group numbers, the slot-3 cases and the 10-bit FIRST_ERROR.
+     - ``errors``, with a write error on page 15 of each of the 48 groups checked against FIRST_ERROR, GROUP_SEL stepped over 0 to 47 with one page in each group and 48 to 63 refused, and one slot-3 header with its 512 beats (exactly one index error, no framing error, the next page intact), and ``foggy_fine``, with a release for each group with die[3] set while its twin with die[3] clear is complete (the twin stays unreleased). The model's tests check the group numbers, the slot-3 cases and the 10-bit FIRST_ERROR.
    * - T3
      - Keeping the page state and error bits of 768 pages in flops would cost 7,680 flops and a 768-way read mux, about 16,000 to 23,000 cells, which takes the block well past 80,000 cells and about 6,000 um² of core.
      - minor

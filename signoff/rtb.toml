@@ -123,5 +123,5 @@ reason = "bursts are at most 16 beats long"
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pstrb[2]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]"]
-reason = "no writable register field lies in write data bits 10 to 23"
+names = ["apb_pstrb[2]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]"]
+reason = "no writable register field lies in write data bits 10 to 24, since HMB_BASE_LO keeps only bits 31 to 25"

@@ -101,6 +101,22 @@ views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(co
 	  if [ -s $$file ]; then echo "views: $$file, $$(wc -c < $$file) bytes"; else echo "views: $$file missing or empty"; exit 1; fi; \
 	done
 
+# Read the views back as an integrator would, one corner and mode a session: the routed netlist
+# with the SPEF first, then the abstract and the timing model in a wrapper of the block.
+VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)-$(mode)))
+
+.PHONY: views-check
+views-check:
+	@mkdir -p $(BUILD)/logs
+	@failed=0; for run in $(VIEW_CHECKS); do \
+	  for read in netlist model; do \
+	    log=$(BUILD)/logs/views_check_$${read}_$$run.log; \
+	    VIEW_READ=$$read VIEW_CORNER=$${run%-*} VIEW_MODE=$${run#*-} openroad -exit -no_init flow/read_views.tcl > $$log 2>&1 || failed=1; \
+	    grep -h "^views-check" $$log || { echo "views-check: no result, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "views-check: every view read"; else echo "views-check: FAILED"; fi; exit $$failed
+
 $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl $(MODE_SDC_FILES)
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	$(ROUTE) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }

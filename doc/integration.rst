@@ -74,11 +74,14 @@ has one set of extraction rules, so the two SPEF files are nearly the same.
 Test
 ----
 
-``scan_mode`` high selects ``scan_clk`` for every clock root and holds every clock gate open,
-the 495 gates that synthesis infers from register enables included. The registers behind those
-gates then load on every edge, so the block has no defined function with ``scan_mode`` high
-beyond scan shift and capture. Register access over APB and the pass-through still work, and
-each reset input then reaches its domain without a clock edge.
+``scan_mode`` high selects ``scan_clk`` for every clock root and holds the two leg gates of
+the core clock mux open. ``scan_en`` is the test enable of every other clock gate, the gates
+that synthesis infers from register enables included, and of every scan flop. With
+``scan_en`` high every flop shifts on each edge of ``scan_clk``. With ``scan_en`` low the gates
+follow their functional enables, so capture tests them, and the block works on ``scan_clk``
+with pages sent and received (bench run ``scan_clock``). Each reset input then reaches its
+domain without a clock edge. Time ``scan_en`` against ``scan_clk`` as the mode shift
+constraints do (40% of the period at the port).
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5 hold the core_clk
 flops, chain 6 the nfi_clk flops and chain 7 the pclk flops. Every scan flop has only an
 inverting output, so a chain inverts the data when it holds an odd number of flops. The

@@ -17,13 +17,15 @@ project's own checks passed on the same layout. `signoff/pending` lists no open 
 
 ## RTL freeze
 
-The RTL is frozen at commit a1bd2be. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit. At the freeze, synthesis gives 74,206 cells with
-12,203 um2 of standard cells and 8,895 um2 of SRAMs (21,098 um2 in all). With the scan flops
-swapped in at the floorplan the cells take 14,083 um2, so 62% starting utilization of cells and
-SRAMs gives a core of 273.46 x 135.54 um (37,065 um2) on the 2:1 outline, and with the 2.16 um
-margin on each side a die of 277.78 x 139.86 um, 38,850 um2. That die area is the goal to add
-to the limits as `die_area_um2`.
+The RTL is frozen again at commit 1ce3616, after the change to three wordline slots a die
+(review item R4, section Wordline slots below) and the move of the clock gates' test enables to
+scan_en. A later RTL change needs a reason from a report, a review or a failing test, named in
+its commit. At this freeze, synthesis gives 76,390 cells (2,184 more than the 74,206 of the
+512-page RTL) with 12,565 um2 of standard cells and 8,895 um2 of SRAMs (21,460 um2 in all).
+With the scan flops swapped in at the floorplan the cells take 14,500 um2, so 62% starting
+utilization of cells and SRAMs gives a core of 276.21 x 136.62 um (37,736 um2) on the 2:1
+outline, and with the 2.16 um margin on each side a die of 280.53 x 140.94 um, 39,538 um2. That
+die area is the goal to add to the limits as `die_area_um2`.
 
 ## Targets and results
 
@@ -87,20 +89,28 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   assertion of each synchronized reset into the synchronous resets of its domain, and the clock
   mux's select gated by the other leg's enable. The bench runs `reset_min` and `mode_switch`
   test them.
-* Equivalence is proved with scan_mode and scan_en low only. Scan mode rests on the scan flush and
-  the bench run `scan_clock`. Because scan_mode also opens the 495 clock gates that synthesis
-  infers, capture in scan mode does not test the enables behind them. Connecting their test
-  enables to scan_en instead would cover them, and has not been tried.
+* Equivalence is proved with scan_mode and scan_en low only. Scan mode rests on the scan flush,
+  the bench run `scan_clock` (scan_mode high, scan_en low, pages sent and received on scan_clk)
+  and its gate-level runs. The test enables of every clock gate except the two legs of the core
+  clock mux are on scan_en, so capture in scan mode tests the gates' enables.
+* Bench checks with a margin of their own: deadline order is judged only against groups that
+  were ready at least 1 us before the choice, and foggy n+3 must start its first write within
+  600 core cycles of fine n's last beat, a bound that the specification does not state. The
+  workload run takes only dies 0 to 5 to foggy 2 and fine 0.
 * Margins are thin in places: hold at FF is +5.0 ps, and both global routes end with no overflow
   only by a few tracks over the FIFO columns and the inner edges of the staging rows, so a change
   of placement can bring back an overflow of a few tracks there (runs r05, r08).
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 
-## Open requirements conflict
+## Wordline slots
 
-The requirements fix 512 pages, two wordline slots a die, and the foggy-fine order in which fine
-wordline n follows foggy wordline n+2. Three wordlines of a die are then live at once, so one die
-alone cannot follow that order with two slots. The block keeps the required 512 pages, reuses a
-slot only after its whole group has left, and drops and reports a page for a slot that is not
-free. This stays open for the customer to settle.
+The requirements count 512 pages, two wordlines a die, and fix the program order in which fine
+wordline n follows foggy wordline n+2. A die then holds three wordlines at once, from the arrival
+of foggy n+2 until fine n has left, so with two slots a die the foggy data of wordline 2 would be
+dropped even with one die active. The block therefore holds 768 pages, three wordline slots a
+die, in the same ten `fakeram_256x64` and eight `fakeregfile_64x64`. The 512 pages of the
+requirements are the two wordlines a die that wait between their passes, and the third slot
+takes the wordline whose foggy pass is under way. The sequencer gives foggy wordline n the slot
+n mod 3 (doc/interface.rst, section Wordline slots). The bench run `foggy_fine` follows the real
+order with one die and with all 16, and fails on the RTL before the change (run r10).

@@ -4,16 +4,22 @@ Ponderosa-RTB is the foggy-fine retention buffer of a DRAM-less QLC SSD controll
 each foggy page from the write-path sequencer, compresses it losslessly in 4 KB chunks with
 four dictionary lanes, spills it to the host memory buffer over a 256-bit AXI4 master, and
 prefetches it back, earliest deadline first, before each die's fine program. It is one flat
-level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 74,206 cells
+level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 76,390 cells
 after synthesis and 18 SRAMs, and three modes (full, low, shift) on one netlist and layout.
+It holds 768 pages, three wordline slots for each of 16 dies (section Wordline slots below).
 Because the design is one level, its timing is flat: the sign-off timing of `rtb` is the
 timing of the whole block.
 
-![Routed layout: FIFO columns on the west, staging rows north and south](doc/layout.png)
+![Routed layout: FIFO columns on the west, staging rows north and south, cells coloured by unit](doc/layout.png)
+
+The picture is drawn from the routed DEF by `make picture` (scripts/layout_picture.py), with the
+M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
+(doc/power_grid.png).
 
 The design is routed, merged to GDS and signed off: a whole run of the sign-off command in all
-three modes at SS and FF gave SIGNOFF PASS on the layout of commit 42d6646 (run r09), and the
-project's own checks passed on the same layout. `signoff/pending` lists no open item.
+three modes at SS and FF, started by `make signoff` in a clean checkout of commit 35090e5,
+gave SIGNOFF PASS (run r10), and the project's own checks passed on the same layout.
+`signoff/pending` lists no open item.
 
 ## RTL freeze
 
@@ -31,33 +37,33 @@ die area is the goal to add to the limits as `die_area_um2`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Cells at the first synthesis | about 80,000 | 84,835 at 4 lanes (74,185 at 3) before clock gates were inferred; 74,206 at the freeze | runs/r01, r03, r07 |
-| Starting utilization | 62% | 62.0%, core 273.46 x 135.54 um, die 277.78 x 139.86 um (38,850 um2); 68.2% after routing | floorplan log, sign-off `placement` |
-| SLVT share | at most 32% of cells | 4.0% (3,471 of 87,127 placed cells) | `make check-slvt` |
-| Setup slack, SS | 0 or better | +42.0 ps full, +216.7 ps low, +367.6 ps shift | sign-off `slack` |
-| Hold slack, FF | 0 or better | +5.0 ps in every mode | sign-off `slack` |
+| Cells at synthesis | about 80,000 | 76,390 at the freeze (the sign-off count, without the 18 macros, is 76,372) | synthesis log, sign-off `size` |
+| Starting utilization | 62% | 62.0%, core 276.21 x 136.62 um, die 280.53 x 140.94 um (39,538 um2); 68.4% after routing | floorplan log, sign-off `placement` |
+| SLVT share | at most 32% of cells | 3.8% (3,288 of 87,382 placed cells) | `make check-slvt` |
+| Setup slack, SS | 0 or better | +23.6 ps full, +127.4 ps low, +354.7 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +7.2 ps in every mode (+28.4 to +33.1 ps at SS) | sign-off `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
-| Skew within core_clk, nfi_clk | at most 60 ps | 43.8 ps and 10.5 ps at SS, 27.4 ps and 5.5 ps at FF | `make check-clocks STAGE=final` |
-| Insertion delay | at most 380 ps | core_clk 231.6 ps at SS (mux chain 70.4, tree 161.1), nfi_clk 190.6 ps, pclk 258.2 ps | `make check-clocks STAGE=final` |
+| Clock arrival at the flops, SS | none | core_clk 290.1 ps, nfi_clk 294.5 ps, pclk 292.9 ps (mean, with wires) | sign-off `clocks` |
+| Port register skew | sign-off bars | core_clk 13.4 ps of 45.5, nfi_clk 6.5 ps of 62.5 at SS | sign-off `clocks` |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal wire on M8 or M9 | sign-off `routing` |
 | Global route overflow | none | 0 tracks in both global routes | `scripts/check_route.py` |
 | Router DRC, antennas | none | 0 violations; the kit has no antenna rules | sign-off `routing`, `antenna` |
-| DRC and LVS of the GDS | clean | pass, pass (the deck on 79 of 392 windows; the 14 rule classes that stock blocks break are not judged) | sign-off `drc`, `lvs` |
-| Static IR drop | 2% per rail | 1.68% on VDD (11.8 mV), 1.48% on VSS (10.4 mV) | sign-off `ir` |
-| Power on the workload | none | 173.9 mW at TT, of which 119.5 mW in the SRAMs | sign-off `power` |
+| DRC and LVS of the GDS | clean | pass, pass (the deck on 87 of 435 windows; the 14 rule classes that stock blocks break are not judged) | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 1.69% on VDD (11.8 mV), 1.49% on VSS (10.4 mV) | sign-off `ir` |
+| Power on the workload | none | 176.1 mW at TT, of which 119.6 mW in the SRAMs | sign-off `power` |
 | Sustained throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | bench run `workload` |
-| Mode switch, ten each way | no pulse under 455 ps, within 8 clk_lp cycles | shortest axi_aclk pulse 454 ps (half of 909 ps at the bench's 1 ps step), longest switch 4.63 ns of 13.34 ns | bench run `mode_switch` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | sign-off `coverage` |
+| Mode switch, ten each way | no pulse under 455 ps, within 8 clk_lp cycles | 20 switches; shortest axi_aclk pulse 454 ps (half of 909 ps at the bench's 1 ps step), longest switch 4.82 ns of 13.34 ns | bench run `mode_switch` in sign-off `bench` |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.74% of branches | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 96.7% and 85.0% | sign-off `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
-| Equivalence | proved | routed netlist equal to the RTL (3 s and 15 s), sign-off `equiv` and `rtl` pass | `make equiv` |
-| Clock-domain crossings | every crossing listed | pass, 15 of 15 | sign-off `crossings` |
-| Scan | every chain shifts | 8 chains, 23,307 flops flushed | `make scan-flush` |
+| Equivalence | proved | routed netlist equal to the RTL (3 s and 14 s), sign-off `equiv` and `rtl` pass | `make equiv` |
+| Clock-domain crossings | every crossing listed | pass, 17 of 17 | sign-off `crossings` |
+| Scan | every chain shifts | 8 chains, 24,064 flops flushed | `make scan-flush` |
 
-Sign-off figures come from run r09 (`signoff run signoff/rtb.toml -j 8 --record` on the layout
-of commit 42d6646), own-script figures from the `make check` steps on the same layout. The bench
-figures are the sign-off bench's on the RTL. Every timing and power
-figure rests on the SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
+Sign-off figures come from run r10 (`make signoff SIGNOFF_ARGS=--record THREADS=8` in a clean
+checkout of commit 35090e5), own-script figures from the `make check` steps of the same run. The
+bench figures are the sign-off bench's on the RTL. Every timing and power figure rests on the
+SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 
 ## Using the repository
 
@@ -65,7 +71,8 @@ figure rests on the SRAMs' typical-only views, derated by 10% for timing, and is
 |---|---|
 | `make check` | every check that continuous integration runs (`.ci/run` calls it) |
 | `make signoff` | the layout to GDS, the whole sign-off run, then the project's own checks |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `picture` | the flow stages, each redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stages, each redone when the content of its inputs changes |
+| `make picture`, `make grid-picture` | the layout picture by unit and the power grid picture, from the routed DEF |
 | `make views` | hand-off views of the routed block: LEF, netlist, SDC of each mode, Liberty and SPEF for SS and FF |
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
 | `make xcheck`, `make scan-flush`, `make equiv` | four-state reset check, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
@@ -97,9 +104,10 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   were ready at least 1 us before the choice, and foggy n+3 must start its first write within
   600 core cycles of fine n's last beat, a bound that the specification does not state. The
   workload run takes only dies 0 to 5 to foggy 2 and fine 0.
-* Margins are thin in places: hold at FF is +5.0 ps, and both global routes end with no overflow
-  only by a few tracks over the FIFO columns and the inner edges of the staging rows, so a change
-  of placement can bring back an overflow of a few tracks there (runs r05, r08).
+* Margins are thin in places: hold at FF is +7.2 ps and setup in mode full at SS +23.6 ps. The
+  global routes end with no overflow only with soft placement blockages in the channels between
+  the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
+  staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 

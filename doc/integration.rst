@@ -2,24 +2,58 @@ Ponderosa-RTB integration notes
 ===============================
 
 The block is delivered as one flat hard macro, ``rtb``, placed and routed in ASAP7 with
-signal routing on M1 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
+signal routing on M2 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
 5.4 um and cover most of the block, so join your grid to the block's supply pins, which are its
-M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures below come from
-the routed design of ``make gds``.
+M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. Each figure below
+names the report or log that gave it, from the whole sign-off run of commit 35090e5
+(run r10).
 
 Outline and pins
 ----------------
 
-=============== ============================================================
-Item            Value
-=============== ============================================================
-Die             277.78 x 139.86 um (38,850 um2), long edges north and south
-Core            273.46 x 135.54 um, 62% starting utilization
-West edge       ``wp_in_*``, ``wp_out_*``, ``rr_in_*`` on M4 and M6
-East edge       ``axi_*`` (``axi_aclk`` included), ``rr_out_*`` on M4 and M6
-North edge      clocks, ``core_clk_sel``, ``core_clk_sel_ack``, resets, ``apb_*``, ``scan_*`` on M5 and M7
-South edge      no signal pins
-=============== ============================================================
+=========== ===========================================================
+Item        Value
+=========== ===========================================================
+Die         280.53 x 140.94 um (39,538 um2), long edges north and south
+Core        276.21 x 136.62 um, 2.16 um inside the die on every side
+Utilization 62% of the core at the floorplan, 68.4% after routing
+=========== ===========================================================
+
+The die is the ``DIEAREA`` of ``final.def``, the core and the starting utilization are from
+the floorplan log, and the routed utilization is the sign-off ``placement`` figure.
+
+The pins below are read from the ``PINS`` section of the routed ``final.def``. The LEF
+abstract of ``make views`` is written from the same database, so it has the same pins.
+
+===== ================================================================================= ====== =====
+Edge  Pins                                                                              Layers Count
+===== ================================================================================= ====== =====
+West  ``wp_in_data[255:0]``, ``wp_in_valid``, ``wp_in_ready``, ``wp_in_sop``,           M4, M6 1,063
+      ``wp_out_data[255:0]``, ``wp_out_valid``, ``wp_out_ready``, ``wp_out_sop``,
+      ``wp_out_error``, ``rr_in_data[511:0]``, ``rr_in_side[31:0]``
+East  ``axi_aclk``, write address (``axi_awaddr[39:0]``, ``axi_awid[3:0]``,             M4, M6 1,227
+      ``axi_awlen[7:0]``, ``axi_awsize[2:0]``, ``axi_awburst[1:0]``, ``axi_awvalid``,
+      ``axi_awready``), write data (``axi_wdata[255:0]``, ``axi_wstrb[31:0]``,
+      ``axi_wlast``, ``axi_wvalid``, ``axi_wready``), write response (``axi_bid[3:0]``,
+      ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``), read address (``axi_ar*``,
+      as write address), read data (``axi_rdata[255:0]``, ``axi_rid[3:0]``,
+      ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``),
+      ``rr_out_data[511:0]``, ``rr_out_side[31:0]``
+North ``clk_sys``, ``clk_lp``, ``nfi_clk``, ``pclk``, ``scan_clk``, ``core_clk_sel``,   M5, M7 114
+      ``core_clk_sel_ack``, ``rst_core_n``, ``rst_nfi_n``, ``rst_apb_n``,
+      ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_psel``,
+      ``apb_penable``, ``apb_pwrite``, ``apb_prdata[31:0]``, ``apb_pready``,
+      ``apb_pslverr``, ``apb_irq``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+      ``scan_out[7:0]``
+South none                                                                              none   0
+===== ================================================================================= ====== =====
+
+The 2,404 signal pins are spread over the two layers of their edge (west 626 on M4 and 437
+on M6, east 702 on M4 and 525 on M6, north 63 on M5 and 51 on M7). Each pin is one shape of
+0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 or 0.032 x 0.069 um
+on M7, and no pin lies within 4 um of a corner. The five clock pins stand together on M7 at
+x = 128.9 to 129.4 um on the north edge, above the core clock mux, and ``axi_aclk`` leaves the
+east edge at y = 70.3 um. The supply pins are in section Power.
 
 The flash channels' read-return bus enters on the west edge and leaves on the east edge
 through exactly two nfi_clk flop stages, so its neighbours see a latency of two nfi_clk

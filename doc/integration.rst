@@ -82,12 +82,93 @@ the AXI port budgets (364 ps in mode full, 667 ps in mode low) count from that p
 ``core_clk_sel_ack`` shows that the core runs from ``clk_lp``, and change ``core_clk_sel``
 only while both PLLs run.
 
+Mode switching
+--------------
+
+The core runs from clk_sys in mode full and from clk_lp in mode low. ``core_clk_sel``
+selects the source and ``core_clk_sel_ack`` shows the source in use (1 = clk_lp). Switch
+as follows:
+
+==== ================================================================================
+Step Action
+==== ================================================================================
+1    Check that both PLLs run.
+2    Set ``core_clk_sel`` to the new source, 1 for clk_lp (mode low) or 0 for clk_sys
+     (mode full).
+3    Wait until ``core_clk_sel_ack`` equals ``core_clk_sel``. It follows within eight
+     clk_lp cycles (13.3 ns). Leave ``core_clk_sel`` alone until then.
+4    After a switch to clk_lp, you can stop the system PLL. Start it again and let it
+     settle before you switch back.
+==== ================================================================================
+
+Both signals are asynchronous. ``core_clk_sel`` enters through a falling-edge synchronizer in
+each leg of the core clock mux, and ``core_clk_sel_ack`` comes from the clk_lp leg's enable
+flop, so synchronize it where you read it. The constraints of modes full and low bound both
+wires to 909 ps. The mux has no reset, so a switch also works while the core is in reset. No
+core_clk or ``axi_aclk`` pulse is shorter than a phase of clk_sys (455 ps), and pages in
+flight lose or repeat no word.
+
+The bench run ``mode_switch`` of run r10 switches while three groups are filled and read. It
+prints a line as each switch is done, then "longest switch 4.820 ns, limit 13.336 ns", and at
+the end "shortest axi_aclk pulse 0.454 ns" and "BENCH PASS" (sign-off
+``bench/run.test=mode_switch.log``):
+
+============================================================= ================ =================================
+Figure                                                        Measured         Limit
+============================================================= ================ =================================
+Switches under traffic                                        20, ten each way none
+Longest switch, from ``core_clk_sel`` to ``core_clk_sel_ack`` 4.820 ns         13.336 ns, eight clk_lp cycles
+Shortest ``axi_aclk`` pulse over the run                      0.454 ns         a phase of clk_sys (0.909 ns / 2)
+``axi_aclk`` period three cycles after each switch            the new source   within 2 ps
+============================================================= ================ =================================
+
+The bench simulates the RTL with a 1 ps time step, so half of the 0.909 ns period shows as
+0.454 ns, and its pulse check allows 1.5 ps for that rounding. The specification's worst case
+for a switch is 7.7 ns, three cycles of each source.
+
 Resets
 ------
 
-Each reset input is asynchronous and active low, and must stay low for at least 50 ns with
-every clock running. ``rst_core_n`` is also the ARESETn of the AXI interface, so reset the
-NoC port with it.
+Each reset input is asynchronous and active low, and resets its own domain through a
+synchronizer that asserts at once and releases two edges of the domain's clock after the
+input rises. Hold every reset input low for at least 50 ns with every clock running, whether
+you assert it alone or with the others. That covers at least four pclk edges, 30 clk_lp
+cycles and 40 nfi_clk cycles, so each domain that watches another domain's reset also sees
+it (bench run ``reset_min`` asserts 50 ns resets alone and together). ``rst_core_n`` is also
+the ARESETn of the AXI interface, so reset the NoC port with it, and let no response from
+before a core reset arrive after it.
+
+============== =================================================== ====================================================================
+Reset          Effect                                              Ports while the logic behind them is in reset
+============== =================================================== ====================================================================
+``rst_core_n`` Every page held, every descriptor and the core      ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and
+               registers are lost, both FIFOs are flushed and      ``axi_rready`` low within 5 ns. ``wp_in_ready`` and ``wp_out_valid``
+               the AXI master is reset. The pclk registers keep    low one to three nfi_clk cycles after the input falls. A core
+               their values and take configuration writes.         register access ends with ``apb_pslverr`` and read data 0.
+                                                                   ``apb_irq`` falls within three pclk cycles, because the interrupt
+                                                                   enables are cleared.
+``rst_nfi_n``  Both FIFOs are flushed. An accepted page at         ``wp_in_ready`` and ``wp_out_valid`` low within 5 ns, ``wp_out_sop``
+               ``wp_in`` is cut short (INPUT_ABORT), pages being   and ``wp_out_error`` low from the first nfi_clk edge.
+               filled are discarded, and every page not fully read
+               at ``wp_out`` comes again from its header. The run
+               state, registers and held pages stay.
+``rst_apb_n``  HMB_BASE and SPILL_BEATS return to their reset      ``apb_pready`` low within 5 ns, ``apb_pslverr``, ``apb_prdata`` and
+               values and an APB transfer in progress ends. The    ``apb_irq`` low from the first pclk edge.
+               core runs on with its active configuration.
+All three      The effects of each. The block is then IDLE with    All of the above.
+               the configuration at its reset values.
+============== =================================================== ====================================================================
+
+The effects are those of the interface document (section Resets). The ports are as the RTL
+gates them (``rtb.sv``, ``rtb_async_fifo.sv``, ``rtb_apb_regs.sv``), and 5 ns is the bound that
+the constraints of modes full and low put on the reset wires. Data, address and sideband
+outputs carry no meaning while their valid is low. ``axi_aclk`` keeps running through every
+reset, ``core_clk_sel_ack`` keeps its value, and ``rr_out_*`` keeps following ``rr_in_*``.
+
+After ``rst_core_n`` rises, wait three pclk cycles before you access a core register, because
+the pclk domain sees the end of the core reset two pclk edges after its own synchronizer. The
+block shows IDLE in STATUS once its descriptors are cleared, at most 256 core cycles after
+the reset ends. Configure it and START it again, and have the sequencer send every page again.
 
 Timing views and constraints
 ----------------------------

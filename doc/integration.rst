@@ -186,6 +186,39 @@ model and the extracted parasitics (``rtb_ss.lib``, ``rtb_ff.lib``, ``rtb_ss.spe
 from constraints without ``set_driving_cell``, so that your own drivers are timed once. The kit
 has one set of extraction rules, so the two SPEF files are nearly the same.
 
+Port budgets
+------------
+
+The constraints give your side of each port the maximum input or output delay below, in ps,
+with the share of the period in parentheses. The minimum delay is 0 on every port, so the
+block meets hold with no delay on your side. In mode shift every delay counts
+from scan_clk (10 ns). In modes full and low a delay counts from the mean clock arrival at the
+port registers, except on the AXI ports, where it counts from ``axi_aclk`` at its pin. A
+port held at a constant is set by case analysis and not timed, so you must tie it to that
+value in the mode. "At most" marks the asynchronous inputs and output, whose wires inside the
+block are bounded by a maximum delay instead.
+
+============================================ ======================== ============= ============= ===========
+Ports                                        Clock in full and low    Full          Low           Shift
+============================================ ======================== ============= ============= ===========
+``wp_in_*``, ``wp_out_*``                    nfi_clk                  500 (40%)     500 (40%)     4,000 (40%)
+``rr_in_*``, ``rr_out_*``                    nfi_clk                  625 (50%)     625 (50%)     4,000 (40%)
+``axi_*`` but ``axi_aclk``                   ``axi_aclk``, at its pin 364 (40%)     667 (40%)     4,000 (40%)
+``apb_*``                                    pclk                     4,000 (40%)   4,000 (40%)   4,000 (40%)
+``scan_in[5:0]``, ``scan_out[5:0]``          core_clk                 363.6 (40%)   666.7 (40%)   4,000 (40%)
+``scan_in[6]``, ``scan_out[6]``              nfi_clk                  500 (40%)     500 (40%)     4,000 (40%)
+``scan_in[7]``, ``scan_out[7]``              pclk                     4,000 (40%)   4,000 (40%)   4,000 (40%)
+``scan_en``                                  none                     held at 0     held at 0     4,000 (40%)
+``scan_mode``                                none                     held at 0     held at 0     held at 1
+``scan_clk``                                 none                     held at 0     held at 0     the clock
+``rst_core_n``, ``rst_nfi_n``, ``rst_apb_n`` none                     at most 5,000 at most 5,000 4,000 (40%)
+``core_clk_sel``, ``core_clk_sel_ack``       none                     at most 909   at most 909   4,000 (40%)
+============================================ ======================== ============= ============= ===========
+
+In every mode each input is driven by ``BUFx4_ASAP7_75t_R`` (``set_driving_cell``, pin Y), the
+clock inputs included, and each output drives 4 fF (``set_load 4``). Keep your drivers at
+least that strong and your loads at most that large, or time the ports again with your own.
+
 Test
 ----
 

@@ -219,6 +219,44 @@ In every mode each input is driven by ``BUFx4_ASAP7_75t_R`` (``set_driving_cell`
 clock inputs included, and each output drives 4 fF (``set_load 4``). Keep your drivers at
 least that strong and your loads at most that large, or time the ports again with your own.
 
+Host memory window and run control
+----------------------------------
+
+The block keeps its pages in a window of 24 MB of host memory, 768 pages of 32 KB, at the start
+of a 32 MB-aligned region, so only ``HMB_BASE[39:25]`` is set and any base from 0 to
+0xFF_FE00_0000 can be used. Page *p* chunk *c* starts at ``HMB_BASE + p*32768 + c*8192``, the
+highest byte written is ``HMB_BASE + 0x17F_F07F``, and no burst crosses a 4 KB boundary. The
+block never addresses the top 8 MB of the region. These rules are in the specification
+(section Host memory layout).
+
+Start and stop the block over APB with the register sequence below (interface document,
+sections Registers and Run control). For the base 0x13_CE00_0000, for example, write
+0xCE00_0000 to HMB_BASE_LO and 0x13 to HMB_BASE_HI.
+
+==== ========================= ========================= ==========================================
+Step Access                    Value                     Notes
+==== ========================= ========================= ==========================================
+1    read STATUS (0x008)       until bit 2 (IDLE) is 1   first read 3 pclk cycles after a core reset
+2    write HMB_BASE_LO (0x010) HMB_BASE[31:0]            bits [24:0] are ignored
+3    write HMB_BASE_HI (0x014) HMB_BASE[39:32]
+4    write SPILL_BEATS (0x018) 144 to 368 in steps of 16 only to change the reset value 256
+5    write IRQ_ENABLE (0x034)  events for ``apb_irq``    bits 0 to 6, as IRQ_STATUS
+6    write CTRL (0x004)        0x1 (START)               STATUS bit 0 (RUNNING) rises
+7    write CTRL (0x004)        0x2 (STOP)                to stop
+8    read STATUS (0x008)       until bit 1 (STOPPED) or  RUNNING stays until both paths rest
+                               bit 2 (IDLE) is 1
+==== ========================= ========================= ==========================================
+
+A configuration write while the block is neither IDLE nor in reset, or a SPILL_BEATS value
+outside the steps, is ignored and answered with ``apb_pslverr``. START from STOPPED runs
+again with the configuration already loaded.
+
+STOP ends the intake of page headers and starts no new fill, so pages still held stay held,
+and STATUS shows STOPPED until none is held. To change the configuration without a core
+reset, have the sequencer send no more foggy pages, wait until STATUS bits [25:16] (pages
+held) read 0, then STOP, wait for IDLE, write the new values and START. A core reset also
+returns the block to IDLE, with every page lost.
+
 Test
 ----
 

@@ -257,6 +257,37 @@ reset, have the sequencer send no more foggy pages, wait until STATUS bits [25:1
 held) read 0, then STOP, wait for IDLE, write the new values and START. A core reset also
 returns the block to IDLE, with every page lost.
 
+Sequencer duties
+----------------
+
+The write-path sequencer keeps the block free of drops by following the rules below. The
+interface document gives them in full (section Write path input, subsection Wordline slots,
+and sections Resets and Requests that meet).
+
+========== ================================================================================
+Duty       Rule
+========== ================================================================================
+Page       Send a header beat (``wp_in_sop`` = 1) with the index
+           ``{die[3:0], slot[1:0], plane[1:0], page[1:0]}`` in [9:0], kind 0 in [13:12] and
+           the deadline in [31:16], then the 512 data beats.
+Slot       Send the foggy pages of wordline *n* of a die in slot *n* mod 3. Slot 3 names
+           no page and is reported as INDEX_ERROR.
+Release    Send the release beat of wordline *n* (a header of kind 1, with the group in
+           [9:4] and no data) once the foggy pages of wordline *n* + 2 have been sent.
+Next foggy Send the foggy pages of wordline *n* + 3 once the last beat of fine wordline *n*
+           has been read at ``wp_out``. The first header can wait a few core cycles at
+           ``wp_in`` while the group is freed.
+Cut page   A page cut short by an nfi reset, or by a header in its middle, is reported as
+           INPUT_ABORT (IRQ_STATUS bit 4). Send it again in full. Its header waits until
+           the cut page has been written, and the group is not filled until the page
+           comes again.
+nfi reset  Discard the part of a page read at ``wp_out``, because every page not fully
+           read comes again from its header. Send again the release of every group that you have
+           released and not yet read to its last page, because a release still in the
+           input FIFO is flushed with it. A second release of a group has no effect.
+Core reset Send every page and release again once the block runs.
+========== ================================================================================
+
 Test
 ----
 

@@ -291,18 +291,46 @@ Core reset Send every page and release again once the block runs.
 Test
 ----
 
-``scan_mode`` high selects ``scan_clk`` for every clock root and holds the two leg gates of
-the core clock mux open. ``scan_en`` is the test enable of every other clock gate, the gates
-that synthesis infers from register enables included, and of every scan flop. With
-``scan_en`` high every flop shifts on each edge of ``scan_clk``. With ``scan_en`` low the gates
-follow their functional enables, so capture tests them, and the block works on ``scan_clk``
-with pages sent and received (bench run ``scan_clock``). Each reset input then reaches its
-domain without a clock edge. Time ``scan_en`` against ``scan_clk`` as the mode shift
-constraints do (40% of the period at the port).
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5 hold the core_clk
-flops, chain 6 the nfi_clk flops and chain 7 the pclk flops. Every scan flop has only an
-inverting output, so a chain inverts the data when it holds an odd number of flops. The
-clock mux flops and the reset synchronizers are not scanned.
+The block has eight scan chains, controlled by three inputs:
+
+============= =========== =============================================================================
+Input         In function In test
+============= =========== =============================================================================
+``scan_mode`` tie low     High selects ``scan_clk`` for every clock root and holds the two leg gates
+                          of the core clock mux open. Each reset input then reaches its domain without
+                          a clock edge.
+``scan_en``   tie low     Test enable of every scan flop and of every other clock gate, the 519
+                          gates that synthesis infers from register enables included (floorplan
+                          log). High shifts
+                          every flop on each rising edge of ``scan_clk``. Low lets the gates follow
+                          their functional enables, so capture tests them, and the block works on
+                          ``scan_clk`` with pages sent and received (bench run ``scan_clock``). Time it
+                          against ``scan_clk`` as mode shift does (section Port budgets).
+``scan_clk``  hold low    Tester clock, 10 ns.
+============= =========== =============================================================================
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the flops of one
+clock domain. Every scan flop has only an inverting output, so a chain with an odd number of
+flops inverts the data. The lengths are those that the placement log prints (lines "scan:
+chain"), and the inversions those that the scan flush check of run r10 found by tracing each
+chain (``make scan-flush``, which shifted all 24,064 flops without a mismatch):
+
+===== ================= ===== ================================
+Chain Clock in function Flops ``scan_out`` against ``scan_in``
+===== ================= ===== ================================
+0     core_clk          3,790 not inverted
+1     core_clk          3,791 inverted
+2     core_clk          3,791 inverted
+3     core_clk          3,790 not inverted
+4     core_clk          3,791 inverted
+5     core_clk          3,791 inverted
+6     nfi_clk           1,230 not inverted
+7     pclk              90    not inverted
+===== ================= ===== ================================
+
+The clock mux flops and the reset synchronizers, 28 registers in all, are not scanned
+(floorplan log, "scan: 24064 flops swapped, 28 registers left out"). The chains are stitched
+in the layout, so the RTL holds ``scan_out`` low and only the routed netlist shifts.
 
 Power
 -----

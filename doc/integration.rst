@@ -335,7 +335,64 @@ in the layout, so the RTL holds ``scan_out`` low and only the routed netlist shi
 Power
 -----
 
-The requirements allow 2% static IR drop on each rail. In a hierarchy that budget is shared
-between the levels, because their drops add, so leave the block its own share when you plan
-the grid above it. For IR analysis the block counts 3 mW for each 256x64 SRAM and 2 mW for
-each 64x64 register file. SRAM timing and power rest on typical-only views and are estimates.
+The block has two supply pins, VDD and VSS, each made of 13 straps on M9 that run the height of
+the core in pairs 3.2 um apart (``PINS`` of ``final.def``). Join your grid to every strap:
+
+=== ===== ====== ====== ======= ================= =================
+Net Layer Shapes Width  Pitch   Centres (x)       Extent (y)
+=== ===== ====== ====== ======= ================= =================
+VDD M9    13     1.6 um 21.6 um 8.56 to 267.76 um 2.15 to 138.79 um
+VSS M9    13     1.6 um 21.6 um 5.36 to 264.56 um 2.15 to 138.96 um
+=== ===== ====== ====== ======= ================= =================
+
+Inside the block the grid is built by ``flow/pdn.tcl``:
+
+====== ======== ======================== ================= ===============================
+Layer  Width    Spacing to the other net Pitch of each net Use
+====== ======== ======================== ================= ===============================
+M1, M2 0.018 um alternate rows           0.54 um           rails along the rows
+M5     0.12 um  0.072 um                 5.4 um            straps, and the SRAMs' M4 rails
+M6     0.288 um 0.096 um                 10.8 um           straps
+M7     0.288 um 0.096 um                 10.8 um           straps
+M8     1.6 um   1.1 um                   5.4 um            mesh
+M9     1.6 um   1.6 um                   21.6 um           mesh and supply pins
+====== ======== ======================== ================= ===============================
+
+Over the FIFO register files, M5 straps of 0.12 um at a 1.08 um pitch and M7 straps of
+0.544 um at a 4.32 um pitch carry their supply up to the M8 mesh.
+
+On the workload of bench run ``workload`` in mode full, with activity from 360,676 to
+380,697 ns, the sign-off ``power`` check of run r10 gives 176.1 mW at TT (``power_mw`` in
+``report.json``), of which 2.4 mW leakage:
+
+======================== ==========================================================
+Part                     Power at TT
+======================== ==========================================================
+Clock network            13.4 mW
+Sequential cells         21.2 mW
+Combinational cells      21.9 mW
+SRAMs and register files 119.6 mW (73.6 mW from their Liberty views, 46.0 mW added)
+Total                    176.1 mW
+======================== ==========================================================
+
+The SRAM views are typical only, so their share is an estimate. Sign-off adds 3 mW for each of
+the ten ``fakeram_256x64`` and 2 mW for each of the eight ``fakeregfile_64x64`` to what their
+Liberty views give (``macro_mw`` in ``signoff/rtb.limits.toml``, and ``power/instances.tsv``).
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+The requirements allow 2% static IR drop on each rail (``ir_drop_pct`` in
+``signoff/rtb.limits.toml``). The drops of the levels of a hierarchy add, so the grid above
+the block gets only what the block leaves. The sign-off ``ir`` check of run r10 solves the
+block's grid at 0.7 V with the 176.1 mW above and an ideal supply on its 13 M9 straps per
+net (``ir/VDD.log``, ``ir/VSS.log``):
+
+==== ================= ============ ======================
+Rail Drop in the block Limit        Left to the grid above
+==== ================= ============ ======================
+VDD  1.69% (11.8 mV)   2% (14.0 mV) 0.31% (2.2 mV)
+VSS  1.49% (10.4 mV)   2% (14.0 mV) 0.51% (3.6 mV)
+==== ================= ============ ======================
+
+The worst drops are at the output FIFO register files, on VDD at bank 1 (18.3, 53.1 um) and on
+VSS at bank 2 (36.7, 19.1 um). Keep the drop of your grid at the block's M9 straps within the
+last column, with the block drawing its 176.1 mW.

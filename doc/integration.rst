@@ -4,9 +4,9 @@ Ponderosa-RTB integration notes
 The block is delivered as one flat hard macro, ``rtb``, placed and routed in ASAP7 with
 signal routing on M2 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
 5.4 um and cover most of the block, so join your grid to the block's supply pins, which are its
-M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. Each figure below
-names the report or log that gave it, from the whole sign-off run of commit 35090e5
-(run r10).
+M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures
+below come from the whole sign-off run of commit 35090e5 (run r10), and each names the
+report or log that gave it.
 
 Outline and pins
 ----------------

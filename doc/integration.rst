@@ -2,24 +2,58 @@ Ponderosa-RTB integration notes
 ===============================
 
 The block is delivered as one flat hard macro, ``rtb``, placed and routed in ASAP7 with
-signal routing on M1 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
+signal routing on M2 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
 5.4 um and cover most of the block, so join your grid to the block's supply pins, which are its
-M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures below come from
-the routed design of ``make gds``.
+M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures
+below come from the whole sign-off run of commit 35090e5 (run r10), and each names the
+report or log that gave it.
 
 Outline and pins
 ----------------
 
-=============== ============================================================
-Item            Value
-=============== ============================================================
-Die             277.78 x 139.86 um (38,850 um2), long edges north and south
-Core            273.46 x 135.54 um, 62% starting utilization
-West edge       ``wp_in_*``, ``wp_out_*``, ``rr_in_*`` on M4 and M6
-East edge       ``axi_*`` (``axi_aclk`` included), ``rr_out_*`` on M4 and M6
-North edge      clocks, ``core_clk_sel``, ``core_clk_sel_ack``, resets, ``apb_*``, ``scan_*`` on M5 and M7
-South edge      no signal pins
-=============== ============================================================
+=========== ===========================================================
+Item        Value
+=========== ===========================================================
+Die         280.53 x 140.94 um (39,538 um2), long edges north and south
+Core        276.21 x 136.62 um, 2.16 um inside the die on every side
+Utilization 62% of the core at the floorplan, 68.4% after routing
+=========== ===========================================================
+
+The die is the ``DIEAREA`` of ``final.def``, the core and the starting utilization are from
+the floorplan log, and the routed utilization is the sign-off ``placement`` figure.
+
+The pins below are read from the ``PINS`` section of the routed ``final.def``. The LEF
+abstract of ``make views`` is written from the same database, so it has the same pins.
+
+===== ================================================================================= ====== =====
+Edge  Pins                                                                              Layers Count
+===== ================================================================================= ====== =====
+West  ``wp_in_data[255:0]``, ``wp_in_valid``, ``wp_in_ready``, ``wp_in_sop``,           M4, M6 1,063
+      ``wp_out_data[255:0]``, ``wp_out_valid``, ``wp_out_ready``, ``wp_out_sop``,
+      ``wp_out_error``, ``rr_in_data[511:0]``, ``rr_in_side[31:0]``
+East  ``axi_aclk``, write address (``axi_awaddr[39:0]``, ``axi_awid[3:0]``,             M4, M6 1,227
+      ``axi_awlen[7:0]``, ``axi_awsize[2:0]``, ``axi_awburst[1:0]``, ``axi_awvalid``,
+      ``axi_awready``), write data (``axi_wdata[255:0]``, ``axi_wstrb[31:0]``,
+      ``axi_wlast``, ``axi_wvalid``, ``axi_wready``), write response (``axi_bid[3:0]``,
+      ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``), read address (``axi_ar*``,
+      as write address), read data (``axi_rdata[255:0]``, ``axi_rid[3:0]``,
+      ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``, ``axi_rready``),
+      ``rr_out_data[511:0]``, ``rr_out_side[31:0]``
+North ``clk_sys``, ``clk_lp``, ``nfi_clk``, ``pclk``, ``scan_clk``, ``core_clk_sel``,   M5, M7 114
+      ``core_clk_sel_ack``, ``rst_core_n``, ``rst_nfi_n``, ``rst_apb_n``,
+      ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_psel``,
+      ``apb_penable``, ``apb_pwrite``, ``apb_prdata[31:0]``, ``apb_pready``,
+      ``apb_pslverr``, ``apb_irq``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+      ``scan_out[7:0]``
+South none                                                                              none   0
+===== ================================================================================= ====== =====
+
+The 2,404 signal pins are spread over the two layers of their edge (west 626 on M4 and 437
+on M6, east 702 on M4 and 525 on M6, north 63 on M5 and 51 on M7). Each pin is one shape of
+0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 or 0.032 x 0.069 um
+on M7, and no pin lies within 4 um of a corner. The five clock pins stand together on M7 at
+x = 128.9 to 129.4 um on the north edge, above the core clock mux, and ``axi_aclk`` leaves the
+east edge at y = 70.3 um. The supply pins are in section Power.
 
 The flash channels' read-return bus enters on the west edge and leaves on the east edge
 through exactly two nfi_clk flop stages, so its neighbours see a latency of two nfi_clk
@@ -48,12 +82,93 @@ the AXI port budgets (364 ps in mode full, 667 ps in mode low) count from that p
 ``core_clk_sel_ack`` shows that the core runs from ``clk_lp``, and change ``core_clk_sel``
 only while both PLLs run.
 
+Mode switching
+--------------
+
+The core runs from clk_sys in mode full and from clk_lp in mode low. ``core_clk_sel``
+selects the source and ``core_clk_sel_ack`` shows the source in use (1 = clk_lp). Switch
+as follows:
+
+==== ================================================================================
+Step Action
+==== ================================================================================
+1    Check that both PLLs run.
+2    Set ``core_clk_sel`` to the new source, 1 for clk_lp (mode low) or 0 for clk_sys
+     (mode full).
+3    Wait until ``core_clk_sel_ack`` equals ``core_clk_sel``. It follows within eight
+     clk_lp cycles (13.3 ns). Leave ``core_clk_sel`` alone until then.
+4    After a switch to clk_lp, you can stop the system PLL. Start it again and let it
+     settle before you switch back.
+==== ================================================================================
+
+Both signals are asynchronous. ``core_clk_sel`` enters through a falling-edge synchronizer in
+each leg of the core clock mux, and ``core_clk_sel_ack`` comes from the clk_lp leg's enable
+flop, so synchronize it where you read it. The constraints of modes full and low bound both
+wires to 909 ps. The mux has no reset, so a switch also works while the core is in reset. No
+core_clk or ``axi_aclk`` pulse is shorter than a phase of clk_sys (455 ps), and pages in
+flight lose or repeat no word.
+
+The bench run ``mode_switch`` of run r10 switches while three groups are filled and read. It
+prints a line as each switch is done, then "longest switch 4.820 ns, limit 13.336 ns", and at
+the end "shortest axi_aclk pulse 0.454 ns" and "BENCH PASS" (sign-off
+``bench/run.test=mode_switch.log``):
+
+============================================================= ================ =================================
+Figure                                                        Measured         Limit
+============================================================= ================ =================================
+Switches under traffic                                        20, ten each way none
+Longest switch, from ``core_clk_sel`` to ``core_clk_sel_ack`` 4.820 ns         13.336 ns, eight clk_lp cycles
+Shortest ``axi_aclk`` pulse over the run                      0.454 ns         a phase of clk_sys (0.909 ns / 2)
+``axi_aclk`` period three cycles after each switch            the new source   within 2 ps
+============================================================= ================ =================================
+
+The bench simulates the RTL with a 1 ps time step, so half of the 0.909 ns period shows as
+0.454 ns, and its pulse check allows 1.5 ps for that rounding. The specification's worst case
+for a switch is 7.7 ns, three cycles of each source.
+
 Resets
 ------
 
-Each reset input is asynchronous and active low, and must stay low for at least 50 ns with
-every clock running. ``rst_core_n`` is also the ARESETn of the AXI interface, so reset the
-NoC port with it.
+Each reset input is asynchronous and active low, and resets its own domain through a
+synchronizer that asserts at once and releases two edges of the domain's clock after the
+input rises. Hold every reset input low for at least 50 ns with every clock running, whether
+you assert it alone or with the others. That covers at least four pclk edges, 30 clk_lp
+cycles and 40 nfi_clk cycles, so each domain that watches another domain's reset also sees
+it (bench run ``reset_min`` asserts 50 ns resets alone and together). ``rst_core_n`` is also
+the ARESETn of the AXI interface, so reset the NoC port with it, and let no response from
+before a core reset arrive after it.
+
+============== =================================================== ====================================================================
+Reset          Effect                                              Ports while the logic behind them is in reset
+============== =================================================== ====================================================================
+``rst_core_n`` Every page held, every descriptor and the core      ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and
+               registers are lost, both FIFOs are flushed and      ``axi_rready`` low within 5 ns. ``wp_in_ready`` and ``wp_out_valid``
+               the AXI master is reset. The pclk registers keep    low one to three nfi_clk cycles after the input falls. A core
+               their values and take configuration writes.         register access ends with ``apb_pslverr`` and read data 0.
+                                                                   ``apb_irq`` falls within three pclk cycles, because the interrupt
+                                                                   enables are cleared.
+``rst_nfi_n``  Both FIFOs are flushed. An accepted page at         ``wp_in_ready`` and ``wp_out_valid`` low within 5 ns, ``wp_out_sop``
+               ``wp_in`` is cut short (INPUT_ABORT), pages being   and ``wp_out_error`` low from the first nfi_clk edge.
+               filled are discarded, and every page not fully read
+               at ``wp_out`` comes again from its header. The run
+               state, registers and held pages stay.
+``rst_apb_n``  HMB_BASE and SPILL_BEATS return to their reset      ``apb_pready`` low within 5 ns, ``apb_pslverr``, ``apb_prdata`` and
+               values and an APB transfer in progress ends. The    ``apb_irq`` low from the first pclk edge.
+               core runs on with its active configuration.
+All three      The effects of each. The block is then IDLE with    All of the above.
+               the configuration at its reset values.
+============== =================================================== ====================================================================
+
+The effects are those of the interface document (section Resets). The ports are as the RTL
+gates them (``rtb.sv``, ``rtb_async_fifo.sv``, ``rtb_apb_regs.sv``), and 5 ns is the bound that
+the constraints of modes full and low put on the reset wires. Data, address and sideband
+outputs carry no meaning while their valid is low. ``axi_aclk`` keeps running through every
+reset, ``core_clk_sel_ack`` keeps its value, and ``rr_out_*`` keeps following ``rr_in_*``.
+
+After ``rst_core_n`` rises, wait three pclk cycles before you access a core register, because
+the pclk domain sees the end of the core reset two pclk edges after its own synchronizer. The
+block shows IDLE in STATUS once its descriptors are cleared, at most 256 core cycles after
+the reset ends. Configure it and START it again, and have the sequencer send every page again.
 
 Timing views and constraints
 ----------------------------
@@ -71,26 +186,213 @@ model and the extracted parasitics (``rtb_ss.lib``, ``rtb_ff.lib``, ``rtb_ss.spe
 from constraints without ``set_driving_cell``, so that your own drivers are timed once. The kit
 has one set of extraction rules, so the two SPEF files are nearly the same.
 
+Port budgets
+------------
+
+The constraints give your side of each port the maximum input or output delay below, in ps,
+with the share of the period in parentheses. The minimum delay is 0 on every port, so the
+block meets hold with no delay on your side. In mode shift every delay counts
+from scan_clk (10 ns). In modes full and low a delay counts from the mean clock arrival at the
+port registers, except on the AXI ports, where it counts from ``axi_aclk`` at its pin. A
+port held at a constant is set by case analysis and not timed, so you must tie it to that
+value in the mode. "At most" marks the asynchronous inputs and output, whose wires inside the
+block are bounded by a maximum delay instead.
+
+============================================ ======================== ============= ============= ===========
+Ports                                        Clock in full and low    Full          Low           Shift
+============================================ ======================== ============= ============= ===========
+``wp_in_*``, ``wp_out_*``                    nfi_clk                  500 (40%)     500 (40%)     4,000 (40%)
+``rr_in_*``, ``rr_out_*``                    nfi_clk                  625 (50%)     625 (50%)     4,000 (40%)
+``axi_*`` but ``axi_aclk``                   ``axi_aclk``, at its pin 364 (40%)     667 (40%)     4,000 (40%)
+``apb_*``                                    pclk                     4,000 (40%)   4,000 (40%)   4,000 (40%)
+``scan_in[5:0]``, ``scan_out[5:0]``          core_clk                 363.6 (40%)   666.7 (40%)   4,000 (40%)
+``scan_in[6]``, ``scan_out[6]``              nfi_clk                  500 (40%)     500 (40%)     4,000 (40%)
+``scan_in[7]``, ``scan_out[7]``              pclk                     4,000 (40%)   4,000 (40%)   4,000 (40%)
+``scan_en``                                  none                     held at 0     held at 0     4,000 (40%)
+``scan_mode``                                none                     held at 0     held at 0     held at 1
+``scan_clk``                                 none                     held at 0     held at 0     the clock
+``rst_core_n``, ``rst_nfi_n``, ``rst_apb_n`` none                     at most 5,000 at most 5,000 4,000 (40%)
+``core_clk_sel``, ``core_clk_sel_ack``       none                     at most 909   at most 909   4,000 (40%)
+============================================ ======================== ============= ============= ===========
+
+In every mode each input is driven by ``BUFx4_ASAP7_75t_R`` (``set_driving_cell``, pin Y), the
+clock inputs included, and each output drives 4 fF (``set_load 4``). Keep your drivers at
+least that strong and your loads at most that large, or time the ports again with your own.
+
+Host memory window and run control
+----------------------------------
+
+The block keeps its pages in a window of 24 MB of host memory, 768 pages of 32 KB, at the start
+of a 32 MB-aligned region, so only ``HMB_BASE[39:25]`` is set and any base from 0 to
+0xFF_FE00_0000 can be used. Page *p* chunk *c* starts at ``HMB_BASE + p*32768 + c*8192``, the
+highest byte written is ``HMB_BASE + 0x17F_F07F``, and no burst crosses a 4 KB boundary. The
+block never addresses the top 8 MB of the region. These rules are in the specification
+(section Host memory layout).
+
+Start and stop the block over APB with the register sequence below (interface document,
+sections Registers and Run control). For the base 0x13_CE00_0000, for example, write
+0xCE00_0000 to HMB_BASE_LO and 0x13 to HMB_BASE_HI.
+
+==== ========================= ========================= ==========================================
+Step Access                    Value                     Notes
+==== ========================= ========================= ==========================================
+1    read STATUS (0x008)       until bit 2 (IDLE) is 1   first read 3 pclk cycles after a core reset
+2    write HMB_BASE_LO (0x010) HMB_BASE[31:0]            bits [24:0] are ignored
+3    write HMB_BASE_HI (0x014) HMB_BASE[39:32]
+4    write SPILL_BEATS (0x018) 144 to 368 in steps of 16 only to change the reset value 256
+5    write IRQ_ENABLE (0x034)  events for ``apb_irq``    bits 0 to 6, as IRQ_STATUS
+6    write CTRL (0x004)        0x1 (START)               STATUS bit 0 (RUNNING) rises
+7    write CTRL (0x004)        0x2 (STOP)                to stop
+8    read STATUS (0x008)       until bit 1 (STOPPED) or  RUNNING stays until both paths rest
+                               bit 2 (IDLE) is 1
+==== ========================= ========================= ==========================================
+
+A configuration write while the block is neither IDLE nor in reset, or a SPILL_BEATS value
+outside the steps, is ignored and answered with ``apb_pslverr``. START from STOPPED runs
+again with the configuration already loaded.
+
+STOP ends the intake of page headers and starts no new fill, so pages still held stay held,
+and STATUS shows STOPPED until none is held. To change the configuration without a core
+reset, have the sequencer send no more foggy pages, wait until STATUS bits [25:16] (pages
+held) read 0, then STOP, wait for IDLE, write the new values and START. A core reset also
+returns the block to IDLE, with every page lost.
+
+Sequencer duties
+----------------
+
+The write-path sequencer keeps the block free of drops by following the rules below. The
+interface document gives them in full (section Write path input, subsection Wordline slots,
+and sections Resets and Requests that meet).
+
+========== ================================================================================
+Duty       Rule
+========== ================================================================================
+Page       Send a header beat (``wp_in_sop`` = 1) with the index
+           ``{die[3:0], slot[1:0], plane[1:0], page[1:0]}`` in [9:0], kind 0 in [13:12] and
+           the deadline in [31:16], then the 512 data beats.
+Slot       Send the foggy pages of wordline *n* of a die in slot *n* mod 3. Slot 3 names
+           no page and is reported as INDEX_ERROR.
+Release    Send the release beat of wordline *n* (a header of kind 1, with the group in
+           [9:4] and no data) once the foggy pages of wordline *n* + 2 have been sent.
+Next foggy Send the foggy pages of wordline *n* + 3 once the last beat of fine wordline *n*
+           has been read at ``wp_out``. The first header can wait a few core cycles at
+           ``wp_in`` while the group is freed.
+Cut page   A page cut short by an nfi reset, or by a header in its middle, is reported as
+           INPUT_ABORT (IRQ_STATUS bit 4). Send it again in full. Its header waits until
+           the cut page has been written, and the group is not filled until the page
+           comes again.
+nfi reset  Discard the part of a page read at ``wp_out``, because every page not fully
+           read comes again from its header. Send again the release of every group that you have
+           released and not yet read to its last page, because a release still in the
+           input FIFO is flushed with it. A second release of a group has no effect.
+Core reset Send every page and release again once the block runs.
+========== ================================================================================
+
 Test
 ----
 
-``scan_mode`` high selects ``scan_clk`` for every clock root and holds the two leg gates of
-the core clock mux open. ``scan_en`` is the test enable of every other clock gate, the gates
-that synthesis infers from register enables included, and of every scan flop. With
-``scan_en`` high every flop shifts on each edge of ``scan_clk``. With ``scan_en`` low the gates
-follow their functional enables, so capture tests them, and the block works on ``scan_clk``
-with pages sent and received (bench run ``scan_clock``). Each reset input then reaches its
-domain without a clock edge. Time ``scan_en`` against ``scan_clk`` as the mode shift
-constraints do (40% of the period at the port).
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5 hold the core_clk
-flops, chain 6 the nfi_clk flops and chain 7 the pclk flops. Every scan flop has only an
-inverting output, so a chain inverts the data when it holds an odd number of flops. The
-clock mux flops and the reset synchronizers are not scanned.
+The block has eight scan chains, controlled by three inputs:
+
+============= =========== =============================================================================
+Input         In function In test
+============= =========== =============================================================================
+``scan_mode`` tie low     High selects ``scan_clk`` for every clock root and holds the two leg gates
+                          of the core clock mux open. Each reset input then reaches its domain without
+                          a clock edge.
+``scan_en``   tie low     Test enable of every scan flop and of every other clock gate, the 519
+                          gates that synthesis infers from register enables included (floorplan
+                          log). High shifts
+                          every flop on each rising edge of ``scan_clk``. Low lets the gates follow
+                          their functional enables, so capture tests them, and the block works on
+                          ``scan_clk`` with pages sent and received (bench run ``scan_clock``). Time it
+                          against ``scan_clk`` as mode shift does (section Port budgets).
+``scan_clk``  hold low    Tester clock, 10 ns.
+============= =========== =============================================================================
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds the flops of one
+clock domain. Every scan flop has only an inverting output, so a chain with an odd number of
+flops inverts the data. The lengths are those that the placement log prints (lines "scan:
+chain"), and the inversions those that the scan flush check of run r10 found by tracing each
+chain (``make scan-flush``, which shifted all 24,064 flops without a mismatch):
+
+===== ================= ===== ================================
+Chain Clock in function Flops ``scan_out`` against ``scan_in``
+===== ================= ===== ================================
+0     core_clk          3,790 not inverted
+1     core_clk          3,791 inverted
+2     core_clk          3,791 inverted
+3     core_clk          3,790 not inverted
+4     core_clk          3,791 inverted
+5     core_clk          3,791 inverted
+6     nfi_clk           1,230 not inverted
+7     pclk              90    not inverted
+===== ================= ===== ================================
+
+The clock mux flops and the reset synchronizers, 28 registers in all, are not scanned
+(floorplan log, "scan: 24064 flops swapped, 28 registers left out"). The chains are stitched
+in the layout, so the RTL holds ``scan_out`` low and only the routed netlist shifts.
 
 Power
 -----
 
-The requirements allow 2% static IR drop on each rail. In a hierarchy that budget is shared
-between the levels, because their drops add, so leave the block its own share when you plan
-the grid above it. For IR analysis the block counts 3 mW for each 256x64 SRAM and 2 mW for
-each 64x64 register file. SRAM timing and power rest on typical-only views and are estimates.
+The block has two supply pins, VDD and VSS, each made of 13 straps on M9 that run the height of
+the core in pairs 3.2 um apart (``PINS`` of ``final.def``). Join your grid to every strap:
+
+=== ===== ====== ====== ======= ================= =================
+Net Layer Shapes Width  Pitch   Centres (x)       Extent (y)
+=== ===== ====== ====== ======= ================= =================
+VDD M9    13     1.6 um 21.6 um 8.56 to 267.76 um 2.15 to 138.79 um
+VSS M9    13     1.6 um 21.6 um 5.36 to 264.56 um 2.15 to 138.96 um
+=== ===== ====== ====== ======= ================= =================
+
+Inside the block the grid is built by ``flow/pdn.tcl``:
+
+====== ======== ======================== ================= ===============================
+Layer  Width    Spacing to the other net Pitch of each net Use
+====== ======== ======================== ================= ===============================
+M1, M2 0.018 um alternate rows           0.54 um           rails along the rows
+M5     0.12 um  0.072 um                 5.4 um            straps, and the SRAMs' M4 rails
+M6     0.288 um 0.096 um                 10.8 um           straps
+M7     0.288 um 0.096 um                 10.8 um           straps
+M8     1.6 um   1.1 um                   5.4 um            mesh
+M9     1.6 um   1.6 um                   21.6 um           mesh and supply pins
+====== ======== ======================== ================= ===============================
+
+Over the FIFO register files, M5 straps of 0.12 um at a 1.08 um pitch and M7 straps of
+0.544 um at a 4.32 um pitch carry their supply up to the M8 mesh.
+
+On the workload of bench run ``workload`` in mode full, with activity from 360,676 to
+380,697 ns, the sign-off ``power`` check of run r10 gives 176.1 mW at TT (``power_mw`` in
+``report.json``), of which 2.4 mW leakage:
+
+======================== ==========================================================
+Part                     Power at TT
+======================== ==========================================================
+Clock network            13.4 mW
+Sequential cells         21.2 mW
+Combinational cells      21.9 mW
+SRAMs and register files 119.6 mW (73.6 mW from their Liberty views, 46.0 mW added)
+Total                    176.1 mW
+======================== ==========================================================
+
+The SRAM views are typical only, so their share is an estimate. Sign-off adds 3 mW for each of
+the ten ``fakeram_256x64`` and 2 mW for each of the eight ``fakeregfile_64x64`` to what their
+Liberty views give (``macro_mw`` in ``signoff/rtb.limits.toml``, and ``power/instances.tsv``).
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+The requirements allow 2% static IR drop on each rail (``ir_drop_pct`` in
+``signoff/rtb.limits.toml``). The drops of the levels of a hierarchy add, so the grid above
+the block gets only what the block leaves. The sign-off ``ir`` check of run r10 solves the
+block's grid at 0.7 V with the 176.1 mW above and an ideal supply on its 13 M9 straps per
+net (``ir/VDD.log``, ``ir/VSS.log``):
+
+==== ================= ============ ======================
+Rail Drop in the block Limit        Left to the grid above
+==== ================= ============ ======================
+VDD  1.69% (11.8 mV)   2% (14.0 mV) 0.31% (2.2 mV)
+VSS  1.49% (10.4 mV)   2% (14.0 mV) 0.51% (3.6 mV)
+==== ================= ============ ======================
+
+The worst drops are at the output FIFO register files, on VDD at bank 1 (18.3, 53.1 um) and on
+VSS at bank 2 (36.7, 19.1 um). Keep the drop of your grid at the block's M9 straps within the
+last column, with the block drawing its 176.1 mW.

@@ -327,9 +327,11 @@ freed). The core comes out of reset in IDLE, but STATUS shows IDLE only once the
 descriptors have been cleared, at most 256 core cycles after the reset ends.
 
 To start the block, write HMB_BASE_LO, HMB_BASE_HI and SPILL_BEATS while STATUS
-shows IDLE, then write START. To change the configuration later, write STOP, let
-every held page be delivered until STATUS shows IDLE, write the new values and
-START again.
+shows IDLE, then write START. To change the configuration later, send no more
+page headers and let the block deliver every held page while it runs, until
+STATUS [25:16] reads 0. Then write STOP, wait for IDLE, write the new values and
+START again. A block that is stopped with pages held starts no fill, so write
+START to let it deliver them first.
 
 Resets
 ------

@@ -18,7 +18,8 @@ M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by
 
 The design is routed, merged to GDS and signed off: a whole run of the sign-off command in all
 three modes at SS and FF, started by `make signoff` in a clean checkout of commit 35090e5,
-gave SIGNOFF PASS (run r10), and the project's own checks passed on the same layout.
+gave SIGNOFF PASS (run r10). The project's own checks passed on the same layout, except the
+step `function`, which judged nothing there because that checkout had no lock folder beside it.
 `signoff/pending` lists no open item.
 
 ## RTL freeze
@@ -108,6 +109,10 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   global routes end with no overflow only with soft placement blockages in the channels between
   the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
   staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
+* A release beat still in the input FIFO is flushed by an nfi reset. The integration notes
+  therefore tell the sequencer to send again the release of every released group not yet read
+  out, and state from the RTL that a second release of a group has no effect. The interface
+  does not state it, and no bench run sends a release twice.
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 

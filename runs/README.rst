@@ -90,3 +90,19 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0, 0 after repair
      - 0
      - 25,081 um2, 68.2%
+   * - `r10 <r10_three_slots.rst>`_
+     - whole sign-off, three wordline slots, SIGNOFF PASS
+     - +23.6 ps (sign-off)
+     - 0
+     - +7.2 ps (sign-off, every mode)
+     - 0, 0 after repair
+     - 0
+     - 25,815 um2, 68.4%
+   * - `r11 <r11_worst_paths.rst>`_
+     - worst paths of the run 10 layout
+     - +23.6 ps full, +127.4 ps low, +354.7 ps shift (sign-off)
+     - 0
+     - +7.2 ps (sign-off, every mode)
+     - as run 10
+     - as run 10
+     - as run 10

@@ -7,8 +7,7 @@ follows the foggy pass of wordline *n* + 2, so a die holds three wordlines from 
 foggy *n* + 2 until fine *n* has been read. With two slots a die the foggy data of wordline 2
 had no place, even with one die active (review item R4). Three 42-bit descriptors now share
 one row of the descriptor SRAMs, and only the state of the 48 groups is kept in flops (review
-item T3). The clock gates' test enables moved from scan_mode to scan_en in the
-same change.
+item T3). The clock gates' test enables moved from scan_mode to scan_en in the same change.
 
 The layout of commit 35090e5 was built and judged from a clean checkout with
 ``make signoff SIGNOFF_ARGS=--record THREADS=8``, from 12:09 to 14:20 UTC on 2026-12-23. The
@@ -49,11 +48,11 @@ base kept from bit 24). It failed with 82,812 errors:
    BENCH FAIL
 
 The old base register keeps bit 24, so its spills land outside the 24 MB window that the bench
-serves, and the pages of die 5 are read back as zeros. The old 9-bit index has room for only two slots a die, so the
-bench's slot 2 is read as a slot of another die. Page 512 (die 10, slot 2) then takes the HMB
-place of page 240 (die 5, slot 0), and a release beat for die 8 releases die 0. Nothing is
-dropped, because the third wordline is stored over another die's pages. After the die-5 part
-no group is delivered again, and the watchdog ends the run at 2 ms.
+serves, and the pages of die 5 are read back as zeros. The old 9-bit index has room for only two
+slots a die, so the bench's slot 2 is read as a slot of another die. Page 512 (die 10, slot 2)
+then takes the HMB place of page 240 (die 5, slot 0), and a release beat for die 8 also
+releases die 0. Nothing is dropped, because the third wordline is stored over another die's
+pages. After the die-5 part no group is delivered again, and the watchdog ends the run at 2 ms.
 
 On the new RTL the same run passes in the sign-off bench and in all 24 gate-level runs:
 
@@ -78,11 +77,13 @@ over the derated capacity, on M2 at x 19.4 to 21.7 um, y 99.2 to 101.5 um:
 That gcell lies on the top edge of the input FIFO register file ``u_input_fifo.g_bank[1]``,
 where the 6 um channel to ``g_bank[0]`` above it opens. The pass-through bus and the FIFO data
 cross the two FIFO columns through these channels on the horizontal layers. That build had 335
-logic cells in the six channels between stacked register files. Those cells took M2 tracks from the wires that cross there.
+logic cells in the six channels between stacked register files, and they took M2 tracks from
+the wires that cross there.
 
 Commit d166928 puts a soft placement blockage over each of the six channels in
 ``flow/floorplan.tcl``. A soft blockage keeps out only global placement, so the signed-off
-layout still has 71 logic cells in them, and both global routes end with no overflow. The router reports no violation, and ``scripts/check_route.py`` passes:
+layout still has 71 logic cells in them, and both global routes end with no overflow. The
+router reports no violation, and ``scripts/check_route.py`` passes:
 
 .. code-block:: text
 
@@ -134,9 +135,9 @@ The worst scheduler endpoint is the page counter:
      - 11,985
 
 The worst endpoint of the whole block has +23.6 ps, so the choice registers keep 60 to 94 ps
-more than the critical path, and the deadline compare 192 ps more. Their worst paths start at the page-present flags, through the
-48-wide ready and ready-rise terms, and not at the deadline compare. In mode low the same
-endpoints keep +787 ps and more.
+more than the critical path, and the deadline compare 192 ps more. Their worst paths start at
+the page-present flags, through the 48-wide ready and ready-rise terms, and not at the deadline
+compare. In mode low the same endpoints keep +787 ps and more.
 
 Before and after
 ----------------
@@ -230,11 +231,12 @@ corner of both runs, since no endpoint has a negative slack.
      - sign-off ``routing``
 
 The setup WNS in mode full fell by 18.4 ps. Its worst paths are the packer's offset adder and
-the AXI master's credit counters behind the ready inputs, whose logic the change left as it
-was. The packer endpoint ``offset_bits[7]`` had +67.0 ps in run 09, so the loss follows the new
-placement and clock tree rather than the scheduler (run 11). The core_clk skew of the project's check rose
-to 56.2 ps against its 60 ps limit, from ``u_spill_path.g_lane[1].u_lane.g_entry[12].value[0]``
-to ``u_spill_path.u_ingress.spare_data[6]``. The power was taken over another window of another
+the AXI master's credit counters behind the ready inputs, whose logic the change left as it was.
+The packer endpoint ``offset_bits[7]`` had +67.0 ps in run 09, so the loss follows the new
+placement and clock tree rather than the scheduler (run 11). The core_clk skew of the project's
+check rose to 56.2 ps against its 60 ps limit, from
+``u_spill_path.g_lane[1].u_lane.g_entry[12].value[0]`` to
+``u_spill_path.u_ingress.spare_data[6]``. The power was taken over another window of another
 workload run (360,676 to 380,697 ns, against 16,964 to 31,855 ns in run 09), because the bench
 run changed with the RTL, so the two figures compare only roughly.
 
@@ -252,10 +254,11 @@ it, so the lock comparison judged nothing and a run that judges nothing fails:
    12 passed, 1 failed
 
 ``make check-clocks`` passed in all four runs, but it times the clock tree without the wires'
-resistance and capacitance (see ``own_checks_fail.rst``). At SS the check puts core_clk at the flops at 193.4 to
-249.6 ps, and the sign-off timing with the wires at 274.2 to 312.5 ps. The sign-off ``clocks`` check judges only the skew between port
-registers (13.4 ps for core_clk at SS) and the clock slew, so the skew within the tree with
-wires is not judged against the 60 ps limit by any check.
+resistance and capacitance (see ``own_checks_fail.rst``). At SS the check puts core_clk at the
+flops at 193.4 to 249.6 ps, and the sign-off timing with the wires at 274.2 to 312.5 ps. The
+sign-off ``clocks`` check judges only the skew between port registers (13.4 ps for core_clk at
+SS) and the clock slew, so the skew within the tree with wires is not judged against the 60 ps
+limit by any check.
 
 Not checked on this layout: the hand-off views (``make views-check`` came later), antennas
 (the kit has no rules), DRC outside the 87 windows drawn and the 14 rule classes that stock

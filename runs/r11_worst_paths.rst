@@ -205,7 +205,7 @@ Next steps for more margin
        leaves the adder. Place the counters beside the east-edge AXI pins.
    * - Output FIFO read pointer
      - Register the next Gray value of the read pointer, so that ``wp_out_ready`` only selects
-       between two registered values. Move the hold delay from the shared port input to the
+       between two registered values. Move the hold delay from the port input itself to the
        few endpoints that need it, so that it leaves the setup path.
    * - Clock mux select
      - Nothing is needed at 355 ps in a 10 ns test cycle. Taking the input delay from the

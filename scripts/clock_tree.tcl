@@ -31,6 +31,10 @@ foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty 
 read_sdc [dict get $mode_constraints $mode]
 source $rc_file
 
+# Propagate the clocks ahead of the parasitics, because the placement estimate skips the nets
+# of a clock that is still ideal.
+set_propagated_clock [all_clocks]
+
 # extract routed wires, or estimate them from the placement with clock wires on their layer
 set routed 0
 foreach net [$block getNets] {
@@ -42,12 +46,35 @@ foreach net [$block getNets] {
 if {$routed} {
   puts "parasitics: extracted from the routed wires"
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+  # The extraction stays in the database until it is read back as SPEF, and the timing tool
+  # would time every wire as ideal until then.
+  set spef_file [file rootname $def_file]_clocks_${mode}_$corner.spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } else {
   puts "parasitics: estimated from the placement"
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
+
+# check that the leaf clock nets carry wire capacitance
+set scene [sta::cmd_scene]
+set leaf_nets {}
+foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+  dict set leaf_nets [get_full_name $net] $net
+}
+set wired 0
+set wire_cap 0.0
+foreach net [dict values $leaf_nets] {
+  set cap [$net wire_capacitance $scene max]
+  if {$cap > 0} { incr wired }
+  set wire_cap [expr {$wire_cap + $cap}]
+}
+puts [format "parasitics: %d of %d leaf clock nets with wire, %.1f fF in all" $wired [dict size $leaf_nets] \
+  [expr {$wire_cap * 1e15}]]
+check [expr {$wired > [dict size $leaf_nets] / 2}] "clock wires timed with their parasitics"
 
 # run the full search once, so that every pin holds its arrivals
 worst_slack -max

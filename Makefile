@@ -143,7 +143,7 @@ check-clocks: $(BUILD)/$(STAGE).odb
 	done; wait
 	@failed=0; for run in $(CLOCK_RUNS); do \
 	  log=$(BUILD)/logs/clocks_$(STAGE)_$$run.log; \
-	  grep -h "^reading\|^core_clk\|^nfi_clk\|^pclk\|^  \(ok\|FAIL\)\|axi_aclk\|^clock tree\|rror" $$log; \
+	  grep -h "^reading\|^parasitics\|^core_clk\|^nfi_clk\|^pclk\|^  \(ok\|FAIL\|note\)\|^clock tree\|rror" $$log; \
 	  grep -q "^clock tree: all checks passed" $$log || failed=1; \
 	done; exit $$failed
 

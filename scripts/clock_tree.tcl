@@ -79,11 +79,11 @@ check [expr {$wired > [dict size $leaf_nets] / 2}] "clock wires timed with their
 # run the full search once, so that every pin holds its arrivals
 worst_slack -max
 
-# Return the late arrival in ps of a clock's rising edge at a pin, or nothing.
-proc arrival {pin clock} {
+# Return the late (or early) arrival in ps of a clock's rising edge at a pin, or nothing.
+proc arrival {pin clock {side max}} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
@@ -96,14 +96,14 @@ proc arrival {pin clock} {
 
 # Return {pin latency ...} over the rising-edge flops of a clock. SRAMs and clock gates are left
 # out, since neither is a leaf of the balanced tree.
-proc flop_latencies {clock} {
+proc flop_latencies {clock {side max}} {
   global macro_masters
   set found {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
     set master [get_property [get_property $cell liberty_cell] name]
     if {$master in $macro_masters || [string match ICG* $master]} continue
-    set time [arrival $pin $clock]
+    set time [arrival $pin $clock $side]
     if {$time ne ""} { dict set found [get_full_name $pin] $time }
   }
   return $found
@@ -139,6 +139,11 @@ foreach {clock source skew_limited} [list core_clk $leg 1 nfi_clk nfi_clk 1 pclk
   } else {
     puts [format "  note  skew %.1f ps" $skew]
   }
+
+  # The mean midway between early and late arrivals is the figure that sign-off reports.
+  set midway [expr {([mean [flop_latencies $clock min]] + [dict get $means $clock]) / 2}]
+  puts [format "  note  mean latency %.1f ps late, %.1f ps midway between early and late" \
+    [dict get $means $clock] $midway]
   if {$clock ne "core_clk"} continue
   if {$chain eq ""} {
     check 0 "$leg does not reach the mux output"
@@ -151,6 +156,7 @@ foreach {clock source skew_limited} [list core_clk $leg 1 nfi_clk nfi_clk 1 pclk
 
 # SRAM clock pins and the forwarded AXI clock, against the mean flop latency of their clock
 puts "SRAMs and forwarded clock"
+set offsets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
@@ -160,15 +166,22 @@ foreach inst [$block getInsts] {
     foreach clock {core_clk nfi_clk} {
       set time [arrival $pin $clock]
       if {$time eq "" || ![dict exists $means $clock]} continue
-      puts [format "  note  %s/%s %.1f ps, %+.1f ps from the mean of %s" [$inst getName] $name $time \
-        [expr {$time - [dict get $means $clock]}] $clock]
+      set offset [expr {$time - [dict get $means $clock]}]
+      dict lappend offsets $clock $offset
+      puts [format "        %s/%s %.1f ps, %+.1f ps from the mean of %s" [$inst getName] $name $time $offset $clock]
     }
   }
 }
+dict for {clock values} $offsets {
+  puts [format "  note  %d SRAM clock pins on %s at %+.1f to %+.1f ps from the mean of its flops" [llength $values] \
+    $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# axi_aclk is generated at the mux output, its source pin
 set forwarded [arrival [sta::find_pin axi_aclk] axi_aclk]
-if {$forwarded ne "" && [dict exists $means core_clk]} {
-  puts [format "  note  axi_aclk at its pin %.1f ps, %+.1f ps from the mean of core_clk" $forwarded \
-    [expr {$forwarded - [dict get $means core_clk]}]]
+if {$forwarded ne "" && $chain ne "" && [dict exists $means core_clk]} {
+  puts [format "  note  axi_aclk at its pin %.1f ps, %.1f ps after its source pin, %+.1f ps from the mean of core_clk" \
+    $forwarded [expr {$forwarded - $chain}] [expr {$forwarded - [dict get $means core_clk]}]]
 } else {
   check 0 "axi_aclk is not reached from core_clk"
 }

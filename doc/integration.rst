@@ -29,20 +29,41 @@ Clocks
 ------
 
 Drive every clock input from a buffer no weaker than ``BUFx4_ASAP7_75t_R``. The block
-builds its own trees. Insertion delays at SS after routing, measured from each clock pin
-by ``make check-clocks STAGE=final``:
+builds its own trees. The figures below come from the routed block, timed with its extracted
+wires in one mode and at one corner a run, by ``make check-clocks STAGE=final``. Every latency
+is counted from the clock's input pin. Insertion is the late arrival at the last flop, with the
+constraints' 5% derate, and the mean lies midway between the early and late arrivals of all
+flops, as the sign-off report gives it. In mode full ``core_clk`` comes from ``clk_sys``, and
+in mode low from ``clk_lp``.
 
-=================== ============== ============ ==========
-Clock               Sinks          Insertion    Skew
-=================== ============== ============ ==========
-core_clk (clk_sys)  21,989 flops   231.6 ps     43.8 ps
-nfi_clk             1,232 flops    190.6 ps     10.5 ps
-pclk                92 flops       258.2 ps     2.6 ps
-=================== ============== ============ ==========
+============ ============= ======== ============ ======== ======== ============ ======== ========
+Clock        Mode          Flops    SS insertion SS mean  SS skew  FF insertion FF mean  FF skew
+============ ============= ======== ============ ======== ======== ============ ======== ========
+core_clk     full          22,746   337.3 ps     290.1 ps 39.5 ps  216.1 ps     184.9 ps 29.2 ps
+core_clk     low           22,746   338.5 ps     291.4 ps 39.5 ps  216.7 ps     185.6 ps 29.2 ps
+nfi_clk      full and low  1,232    321.6 ps     294.5 ps 11.6 ps  210.1 ps     189.7 ps 14.2 ps
+pclk         full and low  92       312.4 ps     292.9 ps 2.1 ps   198.8 ps     186.4 ps 2.5 ps
+============ ============= ======== ============ ======== ======== ============ ======== ========
 
-The core clock mux adds 70.4 ps of this insertion at SS. ``axi_aclk`` leaves the east edge
-209.1 ps after ``clk_sys`` at its pin. Time the NoC's AXI registers against ``axi_aclk``, as
-the AXI port budgets (364 ps in mode full, 667 ps in mode low) count from that pin.
+The core clock mux and the branches that leave the flop trees add the following. SRAM clock
+pins are given against the mean late arrival at the flops of their clock.
+
+============================================== ============= ================ ================
+Figure                                         Mode          SS               FF
+============================================== ============= ================ ================
+Mux chain, clock pin to mux output             full          80.0 ps          46.3 ps
+Mux chain, clock pin to mux output             low           81.2 ps          46.9 ps
+SRAM clock pins on ``core_clk`` (18)           full and low  -7.4 to +1.1 ps  -6.8 to +3.6 ps
+SRAM clock pins on ``nfi_clk`` (8)             full and low  -1.6 to +2.9 ps  -4.7 to +0.1 ps
+``axi_aclk`` at its pin, from the clock pin    full          338.3 ps         216.8 ps
+``axi_aclk`` at its pin, from the clock pin    low           339.5 ps         217.4 ps
+``axi_aclk`` at its pin, from the mux output   full and low  258.3 ps         170.5 ps
+============================================== ============= ================ ================
+
+The mux chain is part of the ``core_clk`` insertion. ``axi_aclk`` is generated at the mux
+output, which is its source pin, and leaves the east edge 23.4 ps (SS) or 17.0 ps (FF) after
+the mean ``core_clk`` flop. Time the NoC's AXI registers against ``axi_aclk``, as the AXI port
+budgets (364 ps in mode full, 667 ps in mode low) count from that pin.
 
 ``core_clk_sel`` and ``core_clk_sel_ack`` are asynchronous. Stop the system PLL only after
 ``core_clk_sel_ack`` shows that the core runs from ``clk_lp``, and change ``core_clk_sel``

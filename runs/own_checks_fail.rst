@@ -39,10 +39,14 @@ Bad inputs
      - ``slvt_share: 86320 cells, RVT 35678, LVT 5676, SLVT 44966 (52.1%, at most 32%)``,
        then ``slvt_share: FAIL``
    * - ``check-clocks``
-     - ``final.def`` with the core clock leaf buffer ``clkbuf_leaf_100_net14432`` changed from
-       ``BUFx12f_ASAP7_75t_SL`` to ``BUFx2_ASAP7_75t_R``
-     - ``FAIL  skew 128.6 ps (at most 60), from u_scheduler.unread_count[2]$_DFFE_PP_/CLK to
-       u_spill_path.u_ingress.buffer[7][31]$_DFFE_PP_/CLK`` in modes full and low at SS
+     - ``final.def`` of the signed-off layout with the gated core clock branch to
+       ``u_fill_path.unpacker.align_start[4]`` on RVT cells: ``clockgate$_300`` from
+       ``ICGx2_ASAP7_75t_L``, ``clkbuf_0__025404_`` and ``clkbuf_leaf_3__025404_`` from their
+       SLVT to their RVT twins
+     - ``FAIL  skew 87.1 ps (at most 60), from
+       u_spill_path.g_lane[3].u_lane.g_entry[10].value[35]$_DFF_P_/CLK to
+       u_fill_path.unpacker.align_start[4]$_DFFE_PP_/CLK`` in modes full and low at SS, with
+       insertion 384.8 ps and tree 304.8 ps failing beside it
    * - ``scripts/check_route.py``
      - ``logs/route.log`` with the first global route's congestion table ending 4 tracks over
        (M6 and Total ``3 / 0 / 4``) and the matching GRT-9010 line
@@ -74,7 +78,7 @@ Commands
    make check-floorplan BUILD=build/h5/bad/floorplan_macro -o build/h5/bad/floorplan_macro/placed.odb
    make check-floorplan BUILD=build/h5/bad/floorplan_pin -o build/h5/bad/floorplan_pin/placed.odb
    make check-slvt BUILD=build/h5/bad/slvt -o build/h5/bad/slvt/placed.odb
-   make check-clocks STAGE=final BUILD=build/h5/bad/clocks THREADS=4 -o build/h5/bad/clocks/final.odb
+   make check-clocks STAGE=final BUILD=build/bad/clocks -o build/bad/clocks/final.odb
    python3 scripts/check_route.py --build build/h5/bad/route_overflow
    python3 scripts/check_route.py --build build/h5/bad/route_drc
    make scan-flush BUILD=build/h5/rtb SIMCHK=build/h5/bad/scan -o build/h5/bad/scan/placed.v -o build/h5/rtb/placed.odb
@@ -99,8 +103,8 @@ Before and after
      - 4.2% SLVT, pass
      - 52.1% SLVT, FAIL
    * - ``check-clocks`` (core_clk, SS)
-     - insertion 225.8 ps, skew 47.1 ps
-     - insertion 307.4 ps, skew 128.6 ps
+     - insertion 337.3 ps, skew 39.5 ps
+     - insertion 384.8 ps, skew 87.1 ps
    * - ``check_route.py``
      - 0 failed
      - 1 failed each
@@ -114,16 +118,76 @@ Before and after
 Notes
 -----
 
-At FF the weakened leaf buffer gave a skew of 59.2 ps, just inside the 60 ps limit, so only the
-two SS runs failed. That is enough, because ``check-clocks`` fails when any run fails.
+``check-clocks`` was run again after its session was made to time the clock wires, on a copy
+of the signed-off layout in ``build/rtb`` (unchanged input) and ``build/bad/clocks`` (bad
+input, with an empty ``final.odb`` and a ``logs`` folder beside the DEF). At FF the RVT branch gave a skew of 44.6 ps, inside the 60 ps limit, so only the two
+SS runs failed. That is enough, because ``check-clocks`` fails when any run fails. A first bad
+input, a leaf buffer swapped to ``BUFx2_ASAP7_75t_R``, gave no result at all: the smaller cell's
+pins no longer meet the routed wires, the SPEF written from that layout holds a net without
+connections, and the timing tool stops with ``STA-1670`` on reading it back.
 
-``check-clocks`` times the clock tree without the wires' resistance and capacitance. Its
-session calls ``extract_parasitics``, yet the arrivals it reads equal those of the same session
-with no parasitics at all: nfi_clk reaches ``u_output_fifo.rd_side[0]`` at 143.8 to 167.1 ps
-either way at SS, against 229.7 to 263.7 ps with the extracted SPEF read in. Its insertion
-figures are therefore 60 to 90 ps low at SS, and a tree that breaks 380 ps only with its wires
-would pass it. Sign-off's own clock check reads the SPEF and is not affected. The check was left
-as it is.
+Until then the check timed the clock tree without the wires' resistance and capacitance. Its
+session called ``extract_parasitics``, but the extraction stays in the layout database, and the
+timing tool sees it only when it is written as SPEF and read back. The clocks were also made
+propagated only after the placement estimate, which skips the nets of an ideal clock, so
+``STAGE=cts`` timed no clock wires either. The session now propagates the clocks first, writes
+and reads back the SPEF, and fails when the leaf clock nets carry no wire capacitance. The SPEF
+it writes equals sign-off's ``parasitics/SS.spef`` apart from its date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late arrival at SS, mode full
+     - Without wires
+     - Check, fixed
+     - Sign-off SPEF read in
+   * - nfi_clk at ``u_output_fifo.rd_side[0]``
+     - 218.1 ps
+     - 313.2 ps
+     - 313.2 ps
+   * - mux output ``u_clock_mux.leg_or.or_cell/Y``
+     - 70.4 ps
+     - 80.0 ps
+     - 80.0 ps
+   * - ``axi_aclk`` at its pin
+     - 235.4 ps
+     - 338.3 ps
+     - 338.3 ps
+
+Each run of ``make check-clocks STAGE=final`` on the unchanged layout, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk insertion, skew, mux chain
+     - nfi_clk insertion
+     - pclk insertion
+   * - full-ss
+     - 249.6 to 337.3 ps, 56.2 to 39.5 ps, 70.4 to 80.0 ps
+     - 228.0 to 321.6 ps
+     - 279.4 to 312.4 ps
+   * - full-ff
+     - 156.0 to 216.1 ps, 35.0 to 29.2 ps, 42.6 to 46.3 ps
+     - 144.8 to 210.1 ps
+     - 178.4 to 198.8 ps
+   * - low-ss
+     - 250.9 to 338.5 ps, 56.2 to 39.5 ps, 71.7 to 81.2 ps
+     - 228.0 to 321.6 ps
+     - 279.4 to 312.4 ps
+   * - low-ff
+     - 156.6 to 216.7 ps, 35.0 to 29.2 ps, 43.3 to 46.9 ps
+     - 144.8 to 210.1 ps
+     - 178.4 to 198.8 ps
+
+Every run passes on the routed layout with its wires. The mean core_clk latency midway between
+early and late, 290.1 ps at SS in mode full, equals sign-off's figure. The check's insertion is
+the latest late arrival, with the 5% derate, so it lies 47 ps above that mean.
+
+With ``STAGE=cts`` the placement estimate now takes effect as well (core_clk insertion at SS
+249.8 ps before, 358.5 ps after). There the mux chain in mode low at SS comes just over its
+85 ps limit (printed as 85.0 ps) and fails, while the routed layout has 81.2 ps. The limit was
+left as it is.
 
 The fault in the scan netlist with a tied SI is found when the chains are traced, before the
 simulation starts. The tied SE passes the trace and is found only by the shift itself.

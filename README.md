@@ -45,6 +45,8 @@ die area is the goal to add to the limits as `die_area_um2`.
 | Hold slack, FF | 0 or better | +7.2 ps in every mode (+28.4 to +33.1 ps at SS) | sign-off `slack` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
 | Clock arrival at the flops, SS | none | core_clk 290.1 ps, nfi_clk 294.5 ps, pclk 292.9 ps (mean, with wires) | sign-off `clocks` |
+| Skew within core_clk, nfi_clk | at most 60 ps | 39.5 ps and 11.6 ps at SS, 29.2 ps and 14.2 ps at FF | `make check-clocks STAGE=final` |
+| Insertion delay | at most 380 ps | core_clk 337.3 ps at SS (mux chain 80.0, tree 257.3), nfi_clk 321.6 ps, pclk 312.4 ps (last flop, late, with wires) | `make check-clocks STAGE=final` |
 | Port register skew | sign-off bars | core_clk 13.4 ps of 45.5, nfi_clk 6.5 ps of 62.5 at SS | sign-off `clocks` |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal wire on M8 or M9 | sign-off `routing` |
 | Global route overflow | none | 0 tracks in both global routes | `scripts/check_route.py` |
@@ -113,6 +115,9 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   therefore tell the sequencer to send again the release of every released group not yet read
   out, and state from the RTL that a second release of a group has no effect. The interface
   does not state it, and no bench run sends a release twice.
+* The own clock check after the tree (`make check-clocks` at its default `STAGE=cts`, which
+  neither CI nor `make signoff` runs) fails in mode low at SS with a mux chain of 85.0 ps against
+  its 85 ps limit, on the placement estimate of the wires. The routed layout has 81.2 ps there.
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 

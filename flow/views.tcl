@@ -44,10 +44,24 @@ write_verilog $views/$top.v
 puts "views: wrote $top.lef and $top.v"
 
 # Write the constraints of each mode as read, without the scan controls that the flow frees
-# in mode full for repair.
+# in mode full for repair. Both corners stay loaded, so that each port budget counts from a
+# register chosen against the two of them.
 set ::clock_tree_built 1
 read_mode_constraints
 dict for {mode file} $mode_constraints {
-  write_sdc -mode $mode $views/${top}_$mode.sdc
+  set sdc $views/${top}_$mode.sdc
+  write_sdc -mode $mode $sdc.tmp
+
+  # Drop the library from each driving cell, which names the slow corner's otherwise. The
+  # buffer has the same name at every corner, so a reader finds it in whichever corner it loaded.
+  set sdc_in [open $sdc.tmp]
+  set sdc_out [open $sdc w]
+  foreach line [split [read -nonewline $sdc_in] "\n"] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} { regsub {\s-library \S+} $line "" line }
+    puts $sdc_out $line
+  }
+  close $sdc_in
+  close $sdc_out
+  file delete $sdc.tmp
   puts "views: wrote ${top}_$mode.sdc"
 }

@@ -87,16 +87,18 @@ $(BUILD)/layout.png: $(BUILD)/final.def scripts/layout_picture.py
 $(BUILD)/power_grid.png: $(BUILD)/final.def scripts/grid_picture.py scripts/layout_picture.py
 	python3 scripts/grid_picture.py $(BUILD)/final.def $@
 
-# Hand-off views of the routed block. Each corner's timing model and SPEF come from a session
-# of their own, with only that corner's libraries loaded.
+# Hand-off views of the routed block. The SPEF of each corner and the timing model of each mode
+# and corner come from sessions of their own, with only that corner's libraries loaded.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss ff
 VIEW_MODES := full low shift
-VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_SPEF_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDC_FILES) $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
 
 .PHONY: views
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: $(VIEW_FILES)
 	@for file in $(VIEW_FILES); do \
 	  if [ -s $$file ]; then echo "views: $$file, $$(wc -c < $$file) bytes"; else echo "views: $$file missing or empty"; exit 1; fi; \
 	done
@@ -117,13 +119,19 @@ views-check:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "views-check: every view read"; else echo "views-check: FAILED"; fi; exit $$failed
 
-$(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/views.tcl $(MODE_SDC_FILES)
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDC_FILES) &: $(BUILD)/final.odb flow/views.tcl $(MODE_SDC_FILES)
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	$(ROUTE) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }
+	VIEW_WRITE=netlist $(ROUTE) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILE)
+$(VIEWS)/$(TOP)_%.spef: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
-	CORNER=$* $(ROUTE) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+	VIEW_WRITE=spef VIEW_CORNER=$* $(ROUTE) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+define view_model
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(BUILD)/final.odb flow/views.tcl $(VIEWS)/$(TOP)_$(1).sdc $(VIEWS)/$(TOP)_$(2).spef
+	VIEW_WRITE=model VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(ROUTE) flow/views.tcl > $(BUILD)/logs/views_$(1)_$(2).log 2>&1 || { tail -20 $(BUILD)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
 # own checks of the placed design
 check-floorplan: $(BUILD)/placed.odb

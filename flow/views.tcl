@@ -4,19 +4,32 @@ source flow/setup.tcl
 set views $build_dir/views
 file mkdir $views
 set top $::env(TOP)
+set step $::env(VIEW_WRITE)
 
-# Build each corner's model in a session with only that corner's libraries loaded. With both
-# loaded, the fast model takes the slow clock-to-output of the ports, which hides hold above.
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+# Each corner's SPEF and models come from a session with only that corner's libraries loaded.
+# With both loaded, the fast model takes the slow clock-to-output of the ports, which hides
+# hold above.
+if {$step in {spef model}} {
+  set corner $::env(VIEW_CORNER)
   foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
   read_db $build_dir/final.odb
-  set ::clock_tree_built 1
+}
 
-  # Drop the port drivers from the constraints, so that the model's input arcs leave out a
-  # driver that the parent design times with its own.
-  set sdc_in [open $::env(SDC_FILE)]
-  set model_sdc $build_dir/reports/model_$corner.sdc
+# extracted wires of one corner
+if {$step eq "spef"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/${top}_$corner.spef
+  puts "views: wrote ${top}_$corner.spef"
+  exit
+}
+
+# Build the model of one mode from its hand-off constraints, so that the two agree on every
+# port budget and reference pin. The port drivers are left out, because write_timing_model
+# counts the clock port's driver into every arc and the parent times its own drivers.
+if {$step eq "model"} {
+  set mode $::env(VIEW_MODE)
+  set model_sdc $build_dir/reports/model_${mode}_$corner.sdc
+  set sdc_in [open $views/${top}_$mode.sdc]
   set sdc_out [open $model_sdc w]
   foreach line [split [read $sdc_in] "\n"] {
     if {![regexp {^\s*set_driving_cell\s} $line]} { puts $sdc_out $line }
@@ -24,14 +37,10 @@ if {[info exists ::env(CORNER)]} {
   close $sdc_in
   close $sdc_out
   read_sdc $model_sdc
-
-  # extracted wires of this corner
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views/${top}_$corner.spef
   read_spef $views/${top}_$corner.spef
 
-  write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
-  puts "views: wrote ${top}_$corner.spef and ${top}_$corner.lib"
+  write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $views/${top}_${mode}_$corner.lib
+  puts "views: wrote ${top}_${mode}_$corner.lib"
   exit
 }
 

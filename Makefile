@@ -95,7 +95,7 @@ VIEW_MODES := full low shift
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 VIEW_SPEF_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEW_MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
-VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDC_FILES) $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDC_FILES) $(VIEW_SPEF_FILES) $(VIEW_MODEL_FILES)
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -118,6 +118,10 @@ views-check:
 	  done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "views-check: every view read"; else echo "views-check: FAILED"; fi; exit $$failed
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDC_FILES) &: $(BUILD)/final.odb flow/views.tcl $(MODE_SDC_FILES)
 	@mkdir -p $(VIEWS) $(BUILD)/logs

@@ -223,28 +223,48 @@ if {$::env(VIEW_READ) eq "netlist"} {
   if {![read_view $top.v { read_verilog $netlist; link_design $top }]} finish
   report $top.v "[llength [get_cells *]] instances and [llength [get_nets *]] nets linked at $corner"
 
-  # annotate the wires, and count the drivers left out and which of them have loads
+  # Annotate the wires. A driver whose net has no load has no wire either, so the SPEF has
+  # nothing for it. Only a driver with loads and no parasitics counts as a failure, which a
+  # SPEF that annotates nothing also gives.
   if {![read_view ${top}_$corner.spef { read_spef $spef }]} finish
   set annotation $check_dir/annotation_${mode}_$corner.txt
   report_parasitic_annotation -report_unannotated > $annotation
+  set annotation_text [read_text $annotation]
   set unannotated {}
-  foreach line [split [read_text $annotation] \n] {
+  foreach line [split [lindex [regexp -inline {Found \d+ unannotated drivers.*?(?=Found|$)} $annotation_text] 0] \n] {
     if {[regexp {^\s+(\S+)\s*$} $line -> name]} { lappend unannotated $name }
   }
-  set loaded 0
+  set partial 0
+  regexp {Found (\d+) partially unannotated drivers} $annotation_text -> partial
+  set loaded {}
+  set dangling {}
   foreach name $unannotated {
     set driver [get_pins -quiet $name]
-    if {$driver eq ""} { set driver [get_ports -quiet $name] }
-    set net [get_nets -of_objects $driver]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr loaded }
+    if {$driver eq ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
+    set loads 0
+    if {$net ni {"" NULL}} {
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads > 0} { lappend loaded $name } else { lappend dangling $name }
   }
   set drivers [llength [get_ports -filter "direction == input"]]
   foreach net [get_nets *] {
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]] > 0} { incr drivers }
   }
   set annotated [expr {$drivers - [llength $unannotated]}]
-  set summary "$annotated of $drivers drivers annotated, [llength $unannotated] not ($loaded of them with loads)"
-  if {$annotated <= 0} { fail ${top}_$corner.spef $summary } else { report ${top}_$corner.spef $summary }
+  set summary "$annotated of $drivers drivers annotated"
+  if {[llength $loaded] > 0 || $partial > 0 || $annotated <= 0} {
+    fail ${top}_$corner.spef "$summary, but [llength $loaded] drivers with loads have no parasitics and $partial have them in part (first [lindex [concat $loaded $dangling] 0])"
+  } elseif {[llength $dangling] > 0} {
+    report ${top}_$corner.spef "$summary, and [llength $dangling] dangling ones with no load and no wire, which the SPEF has nothing for (first [lindex $dangling 0])"
+  } else {
+    report ${top}_$corner.spef "$summary, every one"
+  }
 
   # A view that names a library of another corner can't be read here. Count that, and read
   # a copy without the names, so that the rest is still checked.
@@ -294,12 +314,13 @@ if {$::env(VIEW_READ) eq "netlist"} {
   finish
 }
 
-# LEF abstract and the corner's Liberty model in a wrapper
+# LEF abstract and the mode's Liberty model at the corner, in a wrapper
 set lef [view_file $top.lef]
-set model [view_file ${top}_$corner.lib]
+set model_name ${top}_${mode}_$corner.lib
+set model [view_file $model_name]
 set view_sdc [view_file ${top}_$mode.sdc]
 if {![file exists $flat_file]} {
-  fail ${top}_$corner.lib "no arrivals from the routed netlist in $flat_file, so read the netlist first"
+  fail $model_name "no arrivals from the routed netlist in $flat_file, so read the netlist first"
 }
 if {$failures > 0} finish
 source $flat_file
@@ -327,9 +348,9 @@ report $top.lef [format "macro %s, %.3f x %.3f um, %d signal and %d supply pins"
 set wrapper $check_dir/${top}_wrapper.v
 set ports [write_wrapper $master $wrapper]
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-if {![read_view ${top}_$corner.lib { read_liberty $model }]} finish
-if {![read_view ${top}_$corner.lib { read_verilog $wrapper; link_design ${top}_wrapper }]} finish
-report ${top}_$corner.lib "cell $top linked in ${top}_wrapper, [llength [get_ports *]] port bits on $ports ports"
+if {![read_view $model_name { read_liberty $model }]} finish
+if {![read_view $model_name { read_verilog $wrapper; link_design ${top}_wrapper }]} finish
+report $model_name "cell $top linked in ${top}_wrapper, [llength [get_ports *]] port bits on $ports ports"
 
 # constrain the wrapper with the mode's view constraints
 set wrapper_sdc $check_dir/${top}_wrapper_${mode}_$corner.sdc

@@ -63,13 +63,32 @@ The constraints of the three modes are in ``constraints/``: ``rtb_full.sdc``,
 port registers, except the AXI budgets, which count from ``axi_aclk``. In mode shift every
 root runs from ``scan_clk``, and every port has 40% of its period.
 
-``make views`` writes the hand-off views of the routed block into ``build/rtb/views/``: the LEF
-abstract (``rtb.lef``), the netlist (``rtb.v``), the constraints of each mode as the layout
-read them (``rtb_full.sdc``, ``rtb_low.sdc``, ``rtb_shift.sdc``), and for each corner a timing
-model and the extracted parasitics (``rtb_ss.lib``, ``rtb_ff.lib``, ``rtb_ss.spef``,
-``rtb_ff.spef``). Each timing model is written in a session with only its own corner loaded,
-from constraints without ``set_driving_cell``, so that your own drivers are timed once. The kit
-has one set of extraction rules, so the two SPEF files are nearly the same.
+``make views`` writes the hand-off views of the routed block into ``build/rtb/views/``. It
+reads the routed database and needs no layout stage to run again.
+
+=========================== ============================================== =======================================
+File                        Contents                                       Written by
+=========================== ============================================== =======================================
+``rtb.gds``                 merged layout, SRAMs as empty cells            ``make gds``, copied by ``make views``
+``rtb.lef``                 LEF abstract                                   ``make views``
+``rtb.v``                   routed netlist                                 ``make views``
+``rtb_<mode>.sdc``          constraints of mode full, low or shift         ``make views``, both corners loaded
+``rtb_<corner>.spef``       extracted parasitics at SS or FF               ``make views``, one session a corner
+``rtb_<mode>_<corner>.lib`` timing model of one mode at one corner         ``make views``, one session a model
+=========================== ============================================== =======================================
+
+The constraints read at either corner, because the port driving cell (``BUFx4_ASAP7_75t_R``) is
+given without a library. Each port budget counts from the register nearest the mean clock
+arrival at both corners (``-reference_pin``). Each timing model (library
+``rtb_<mode>_<corner>``, cell ``rtb``) is written with only its own corner loaded, from its
+mode's constraints without ``set_driving_cell``, so that your own drivers are timed once. Use
+the model of the mode and corner that you time. The kit has one set of extraction rules, so the
+two SPEF files are nearly the same. The SPEF leaves out the drivers of nets that have no load
+and no wire.
+
+``make views-check`` reads the views back. It times the netlist with each corner's SPEF flat
+in each mode, and the LEF abstract with each model in a wrapper at its ports, and fails when a
+view is missing, does not read or leaves a loaded net without parasitics.
 
 Test
 ----

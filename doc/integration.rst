@@ -222,6 +222,13 @@ the model of the mode and corner that you time. The kit has one set of extractio
 two SPEF files are nearly the same. The SPEF leaves out the drivers of nets that have no load
 and no wire.
 
+The written ``rtb_shift.sdc`` ends with one line that the layout's constraints do not have: it
+sets the test enables of the two leg gates of the core clock mux to 0. In mode shift they are
+held at 1 by ``scan_mode``, and a timing tool that passes no rising edge through a clock gate
+whose test enable is held at 1 (OpenSTA does not) then leaves every core_clk register untimed.
+With the enables at 0 the gates pass ``scan_clk`` through the same arcs, and the shift models
+carry core_clk paths. Keep the line if your tool behaves the same way.
+
 ``make views-check`` reads the views back. It times the netlist with each corner's SPEF flat
 in each mode, and the LEF abstract with each model in a wrapper at its ports, and fails when a
 view is missing, does not read or leaves a loaded net without parasitics.

@@ -69,6 +69,12 @@ dict for {mode file} $mode_constraints {
     if {[regexp {^\s*set_driving_cell\s} $line]} { regsub {\s-library \S+} $line "" line }
     puts $sdc_out $line
   }
+  # Free the test enables of the two leg gates in mode shift. A timing tool that passes no
+  # rising edge through a clock gate whose test enable is held at 1 leaves core_clk untimed
+  # there, and with the enable at 0 scan_clk passes the same arcs.
+  if {$mode eq "shift"} {
+    puts $sdc_out "set_case_analysis 0 \[get_pins {u_clock_mux.sys_gate.gate_cell/SE u_clock_mux.lp_gate.gate_cell/SE}\]"
+  }
   close $sdc_in
   close $sdc_out
   file delete $sdc.tmp

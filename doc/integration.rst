@@ -225,7 +225,7 @@ and no wire.
 The written ``rtb_shift.sdc`` ends with one line that the layout's constraints do not have: it
 sets the test enables of the two leg gates of the core clock mux to 0. In mode shift they are
 held at 1 by ``scan_mode``, and a timing tool that passes no rising edge through a clock gate
-whose test enable is held at 1 (OpenSTA does not) then leaves every core_clk register untimed.
+whose test enable is held at 1, as OpenSTA does, then leaves every core_clk register untimed.
 With the enables at 0 the gates pass ``scan_clk`` through the same arcs, and the shift models
 carry core_clk paths. Keep the line if your tool behaves the same way.
 

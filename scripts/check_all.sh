@@ -73,6 +73,9 @@ step clocks make check-clocks STAGE=final
 step floorplan make check-floorplan
 step slvt make check-slvt
 
+# hand-off views written from the routed design and read back
+step views make views views-check
+
 # shift through every scan chain of the placed netlist
 step scan make scan-flush
 

@@ -76,7 +76,8 @@ SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 | `make signoff` | the layout to GDS, the whole sign-off run, then the project's own checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stages, each redone when the content of its inputs changes |
 | `make picture`, `make grid-picture` | the layout picture by unit and the power grid picture, from the routed DEF |
-| `make views` | hand-off views of the routed block: LEF, netlist, SDC of each mode, Liberty and SPEF for SS and FF |
+| `make views` | hand-off views of the routed block in `build/rtb/views/`: GDS, LEF, netlist, SDC of each mode, SPEF for SS and FF, and a Liberty model for each mode at SS and FF (doc/integration.rst, section Timing views and constraints) |
+| `make views-check` | reads every view back: the netlist with each SPEF timed flat, and the LEF with each model in a wrapper, in each mode at SS and FF |
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
 | `make xcheck`, `make scan-flush`, `make equiv` | four-state reset check, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
 | `python3 -m unittest discover -s model` | the reference model's own tests |
@@ -118,6 +119,10 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
 * The own clock check after the tree (`make check-clocks` at its default `STAGE=cts`, which
   neither CI nor `make signoff` runs) fails in mode low at SS with a mux chain of 85.0 ps against
   its 85 ps limit, on the placement estimate of the wires. The routed layout has 81.2 ps there.
+* The layout's own timing passes no rising edge of scan_clk through the leg gates of the core
+  clock mux, whose test enables scan_mode holds at 1, so the flow repairs no core_clk path in
+  mode shift. Only the sign-off timing checks them (hold +7.2 ps at FF). The written shift
+  constraints of `make views` set those test enables to 0 for the same reason.
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 

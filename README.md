@@ -119,10 +119,11 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
 * The own clock check after the tree (`make check-clocks` at its default `STAGE=cts`, which
   neither CI nor `make signoff` runs) fails in mode low at SS with a mux chain of 85.0 ps against
   its 85 ps limit, on the placement estimate of the wires. The routed layout has 81.2 ps there.
-* The layout's own timing passes no rising edge of scan_clk through the leg gates of the core
-  clock mux, whose test enables scan_mode holds at 1, so the flow repairs no core_clk path in
-  mode shift. Only the sign-off timing checks them (hold +7.2 ps at FF). The written shift
-  constraints of `make views` set those test enables to 0 for the same reason.
+* OpenROAD's timing passes no rising edge of scan_clk through the leg gates of the core clock
+  mux, whose test enables scan_mode holds at 1 in mode shift, and so leaves every core_clk
+  register untimed there. The router's timing and the sign-off time them. The written shift
+  constraints of `make views` set those two test enables to 0, so that the shift models and
+  `make views-check` carry core_clk paths; an integrator on such a tool needs that line.
 * The SRAM views are typical-only, so every timing, power and IR figure that touches them is an
   estimate.
 

@@ -69,6 +69,15 @@ Bad inputs
        (``irq_sticky <= irq_sticky | irq_synced``)
      - ``xcheck:   8064 x apb_irq unknown`` in both modes, then
        ``xcheck: FAIL: mode full and low failed``
+   * - ``views-check``
+     - copy of the views with ``rtb_ss.spef`` cut at a net boundary, about half way
+     - ``views-check: rtb_ss.spef    FAIL 49997 of 102065 drivers annotated, but 52041 drivers
+       with loads have no parasitics and 0 have them in part (first apb_paddr[0])``
+   * - ``views-check``
+     - copy of the views with ``rtb_full.sdc`` naming the FF buffer library in
+       ``set_driving_cell``
+     - ``views-check: rtb_full.sdc   FAIL names asap7sc7p5t_INVBUF_RVT_FF_nldm_211120, which is
+       not loaded at ss``
 
 Commands
 --------
@@ -84,6 +93,7 @@ Commands
    make scan-flush BUILD=build/h5/rtb SIMCHK=build/h5/bad/scan -o build/h5/bad/scan/placed.v -o build/h5/rtb/placed.odb
    make scan-flush BUILD=build/h5/rtb SIMCHK=build/h5/bad/scan_se -o build/h5/bad/scan_se/placed.v -o build/h5/rtb/placed.odb
    cd build/h5/xcopy && make xcheck SIMCHK=build/simchk
+   make views-check BUILD=/var/cache/rtb-views/bad-cut VIEW_CORNERS=ss VIEW_MODES=full
 
 Each ended with a non-zero status (make 2, the route check 1).
 

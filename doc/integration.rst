@@ -99,10 +99,6 @@ output, which is its source pin, and leaves the east edge 23.4 ps (SS) or 17.0 p
 the mean ``core_clk`` flop. Time the NoC's AXI registers against ``axi_aclk``, as the AXI port
 budgets (364 ps in mode full, 667 ps in mode low) count from that pin.
 
-``core_clk_sel`` and ``core_clk_sel_ack`` are asynchronous. Stop the system PLL only after
-``core_clk_sel_ack`` shows that the core runs from ``clk_lp``, and change ``core_clk_sel``
-only while both PLLs run.
-
 Mode switching
 --------------
 

@@ -106,3 +106,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - as run 10
      - as run 10
      - as run 10
+   * - `r12 <r12_release.rst>`_
+     - release 1.0, whole sign-off and release run, SIGNOFF PASS
+     - +23.6 ps (sign-off)
+     - 0
+     - +7.2 ps (sign-off, every mode)
+     - 0, 0 after repair
+     - 0
+     - 25,815 um2, 68.4%

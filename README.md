@@ -16,11 +16,36 @@ The picture is drawn from the routed DEF by `make picture` (scripts/layout_pictu
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The design is routed, merged to GDS and signed off: a whole run of the sign-off command in all
-three modes at SS and FF, started by `make signoff` in a clean checkout of commit 35090e5,
-gave SIGNOFF PASS (run r10). The project's own checks passed on the same layout, except the
-step `function`, which judged nothing there because that checkout had no lock folder beside it.
-`signoff/pending` lists no open item.
+The design is released as 1.0 at commit 8874959 (section Release 1.0). A whole run of the
+sign-off command in all three modes at SS and FF, started by `make signoff` in a clean checkout
+of that commit, gave SIGNOFF PASS, as did `signoff run signoff/rtb.toml --release` on the same
+build, and the project's own checks passed on the same layout (run r12). `signoff/pending`
+lists no open item.
+
+## Release 1.0
+
+Release 1.0 is commit 8874959. Run r12 signed it off from a clean checkout with `build/` linked
+to an empty folder:
+
+| Run | Verdict |
+|---|---|
+| `make signoff THREADS=8` | SIGNOFF PASS rtb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; own checks 14 passed, 0 failed |
+| `signoff run signoff/rtb.toml --release -j 6` | SIGNOFF PASS rtb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; nothing open |
+
+The release layout is the layout of run r10, rebuilt from the committed files: its routed DEF
+is byte for byte the same, and every figure of the targets table below was read again from
+run r12 with the same value. The hand-off views of `make views` (doc/integration.rst, section
+Timing views and constraints) are built and read back by `make views-check` among the project
+checks. The tool versions of that run are in `tools/README.rst`.
+
+### Closed and open
+
+Closed at the release: the specification and reference model for 768 pages, the RTL (frozen at
+1ce3616), the twelve bench runs with coverage and mutants, equivalence of the routed netlist
+with the RTL, the layout in all three modes at SS and FF, the power grid and IR drop, DRC and
+LVS as the sign-off command runs them, the scan chains, the hand-off views and the integration
+notes. Nothing is open in `signoff/pending`. What remains weak or unchecked is listed under
+Known weaknesses.
 
 ## RTL freeze
 
@@ -64,7 +89,8 @@ die area is the goal to add to the limits as `die_area_um2`.
 | Scan | every chain shifts | 8 chains, 24,064 flops flushed | `make scan-flush` |
 
 Sign-off figures come from run r10 (`make signoff SIGNOFF_ARGS=--record THREADS=8` in a clean
-checkout of commit 35090e5), own-script figures from the `make check` steps of the same run. The
+checkout of commit 35090e5) and equal those of the release run r12 (commit 8874959) on the same
+layout. Own-script figures come from the `make check` steps of run r12. The
 bench figures are the sign-off bench's on the RTL. Every timing and power figure rests on the
 SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 

@@ -6,7 +6,8 @@ signal routing on M2 to M7. M8 and M9 carry only its power mesh. The M8 straps s
 5.4 um and cover most of the block, so join your grid to the block's supply pins, which are its
 M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures
 below come from the whole sign-off run of commit 35090e5 (run r10), and each names the
-report or log that gave it.
+report or log that gave it. Release 1.0 (commit 8874959, run r12) rebuilt the same layout,
+and its sign-off and project checks gave the same figures.
 
 Outline and pins
 ----------------

@@ -7,19 +7,19 @@ BENCH_SEED ?= 1
 # BENCH_START=random starts every flop of the design from a random value
 BENCH_START ?=
 BENCH_START_OPTIONS := $(if $(filter random,$(BENCH_START)),--two-state=random:$(BENCH_SEED) --two-state-module rtb)
-BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
 # one word per run, with commas for spaces, as design.json lists them
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 
 .PHONY: bench-4state $(BENCH_DIR)/bench.f
 
 # the design, the macro and cell models, then the bench
 $(BENCH_DIR)/bench.f:
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"]))' > $@
+	@python3 -c 'import json; design = json.load(open("$(DESIGN)")); print("\n".join(design["files"]))' > $@
 	@ls macros/*.sv >> $@
-	@python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print("\n".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' >> $@
+	@python3 -c 'import json; bench = json.load(open("$(DESIGN)"))["bench"]; print("\n".join(["+incdir+" + path for path in bench["inc"]] + bench["files"]))' >> $@
 
 # every run, each ending in BENCH PASS; the failed ones are listed at the end
 bench-4state: $(BENCH_DIR)/bench.f

@@ -3,9 +3,10 @@
 TOP := rtb
 BUILD ?= build/rtb
 THREADS ?= 8
+DESIGN ?= design.json
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC_FILE := constraints/rtb_full.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE)
 
@@ -13,7 +14,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-export TOP THREADS PLATFORM_DIR SDC_FILE RTL_FILES
+export TOP THREADS DESIGN PLATFORM_DIR SDC_FILE RTL_FILES
 export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
@@ -161,6 +162,28 @@ check-clocks: $(BUILD)/$(STAGE).odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Functional ECO on release 1.0. The patches in eco/ are applied to copies of the frozen RTL
+# and bench, and the 1.0 layout itself is never built again for it.
+ECO_BUILD ?= build/rtb_eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_BUILD)/sources.inputs: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)) $(ECO_PATCHES),)
+
+$(ECO_SOURCES)/applied: $(ECO_BUILD)/sources.inputs
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@touch $@
 
 FORCE:
 

@@ -1,0 +1,36 @@
+# Ponderosa-RTB sign-off configuration of ECO 1 on release 1.0
+include = ["signoff/rtb.limits.toml", "signoff/rtb_common.toml"]
+design = "eco/design.json"
+patience = 3
+
+# build folders of the ECO and of the released layout that it starts from
+[vars]
+build = "build/rtb_eco"
+base = "build/rtb"
+
+# The synthesized netlist is that of the patched RTL, which the routed netlist is proved against.
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# Everything but the scripted change stays as released
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the scheduler's fill enable is taken from the run state by one added gate, placed in a gap and routed alone"
+
+# Size of the change, from the ECO's plan: one gate for the fill enable, with the fill cells
+# of its gap taken out and put back, and the gate's three input nets and output net routed
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10

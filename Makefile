@@ -1,7 +1,9 @@
 # Ponderosa-RTB build
 
 TOP := rtb
-BUILD ?= build/rtb
+BASE_BUILD := build/rtb
+ECO_BUILD := build/rtb_eco
+BUILD ?= $(BASE_BUILD)
 THREADS ?= 8
 DESIGN ?= design.json
 FLOW_HOME ?= /opt/orfs/flow
@@ -40,6 +42,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
+# The stages of the base layout. A build folder of the ECO takes its layout from the ECO stage.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/synth.inputs: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE),$(SYNTHESIS_VERSION))
 
@@ -87,6 +91,8 @@ $(BUILD)/layout.png: $(BUILD)/final.def scripts/layout_picture.py
 
 $(BUILD)/power_grid.png: $(BUILD)/final.def scripts/grid_picture.py scripts/layout_picture.py
 	python3 scripts/grid_picture.py $(BUILD)/final.def $@
+
+endif
 
 # Hand-off views of the routed block. The SPEF of each corner and the timing model of each mode
 # and corner come from sessions of their own, with only that corner's libraries loaded.
@@ -165,7 +171,6 @@ clean-flow:
 
 # Functional ECO on release 1.0. The patches in eco/ are applied to copies of the frozen RTL
 # and bench, and the 1.0 layout itself is never built again for it.
-ECO_BUILD ?= build/rtb_eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
@@ -184,6 +189,39 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/sources.inputs
 	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	@touch $@
+
+# Synthesis of the patched RTL, with the script of the base. Its netlist is the reference of the
+# ECO's proofs and its sign-off, and is never placed.
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-synth eco
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.inputs: $(ECO_SOURCES)/applied FORCE
+	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE),$(SYNTHESIS_VERSION))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
+	@mkdir -p $(ECO_BUILD)/logs
+	SYNTH_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_BUILD)/logs/synth.log || true
+
+# The ECO stage works on a copy of the released routed database and writes its own.
+$(ECO_BUILD)/eco.inputs: $(BASE_BUILD)/final.odb FORCE
+	$(call stamp,$(BASE_BUILD)/final.odb $(FLOW_COMMON) $(MODE_SDC_FILES) flow/eco.tcl,$(ROUTER_VERSION))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.inputs
+	@mkdir -p $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BASE_BUILD) $(ROUTE) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }
+	@grep -h "^eco:" $(ECO_BUILD)/logs/eco.log
+	@cat $(ECO_BUILD)/reports/eco_wns.txt
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(ECO_BUILD)/final.def $@
+
+$(ECO_BUILD)/layout.png: $(ECO_BUILD)/final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(ECO_BUILD)/final.def $@
+
+eco: eco-synth $(ECO_BUILD)/final.gds
 
 FORCE:
 

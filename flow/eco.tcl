@@ -1,0 +1,304 @@
+# ECO 1: fill after STOP
+
+source flow/setup.tcl
+read_libraries
+set base_dir $::env(BASE_DIR)
+read_db $base_dir/final.odb
+set ::clock_tree_built 1
+read_modes
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# The patched RTL feeds the scheduler's fill enable from the run state being other than IDLE,
+# where the released layout feeds it from the registered RUNNING flag. Every register keeps its
+# name through synthesis, so the change is found from the RTL's register names: the scheduler's
+# loads of the RUNNING flag are moved to a new gate of the two run-state bits.
+set enable_register u_core_regs.running
+set state_registers {u_core_regs.run_state[0] u_core_regs.run_state[1]}
+set target_prefix u_scheduler.
+set gate_name eco1_fill_enable
+
+puts "eco: [llength [$block getInsts]] cells and [llength [$block getNets]] nets in $base_dir/final.odb"
+
+# Find a register by its RTL name. Synthesis appends the flop kind after a dollar sign, and the
+# database escapes the brackets of the bit index.
+proc find_register {rtl_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "$rtl_name\$" $name] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "eco: [llength $found] cells match register $rtl_name" }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { return [$pin getNet] }
+  }
+  error "eco: [$inst getName] drives no net"
+}
+
+proc plain_name {inst} { return [string map {\\ {}} [$inst getName]] }
+
+proc is_register {master} {
+  return [expr {[$master isBlock] || [string match *DFF* [$master getName]] || [string match SDF* [$master getName]] ||
+                [string match ICG* [$master getName]] || [string match DHL* [$master getName]] || [string match DLL* [$master getName]]}]
+}
+
+proc is_repeater {master} {
+  set name [$master getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
+}
+
+# List the register and macro pins that a cell input reaches through logic, as {cell pin}.
+# Scan pins are named apart, because a scan chain that passes a register stays as it is.
+proc endpoints {start_pin} {
+  set found {}
+  set seen {}
+  set pending [list $start_pin]
+  while {[llength $pending]} {
+    set pin [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set inst [$pin getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[is_register $master]} {
+      lappend found [list [plain_name $inst] [[$pin getMTerm] getName]]
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend pending $load }
+      }
+    }
+  }
+  return $found
+}
+
+# Sort the loads of the RUNNING flag. A load whose whole fan-out ends at functional pins of the
+# scheduler is cut from the flag, a repeater that also feeds other units is followed, and a gate
+# that mixes both cannot be mended by rewiring, so the script stops there.
+proc sort_loads {net inverted} {
+  global target_prefix
+  set cuts {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set ends [endpoints $pin]
+    set inside 0
+    set outside 0
+    foreach end $ends {
+      lassign $end cell port
+      if {[string first $target_prefix $cell] == 0 && $port ni {SI SE}} { incr inside } else { incr outside }
+    }
+    set label "[plain_name $inst]/[[$pin getMTerm] getName]"
+    if {$inside && !$outside} {
+      puts "eco: cut $label, [expr {$inverted ? "inverted" : "true"}] flag, reaches $inside scheduler pins"
+      lappend cuts [list $pin $inverted]
+    } elseif {!$inside} {
+      puts "eco: keep $label, reaches $outside pins outside the scheduler"
+    } elseif {[is_repeater [$inst getMaster]]} {
+      set flip [string match INV* [[$inst getMaster] getName]]
+      puts "eco: follow $label, reaches $inside scheduler and $outside other pins"
+      lappend cuts {*}[sort_loads [output_net $inst] [expr {$inverted ^ $flip}]]
+    } else {
+      error "eco: $label reaches $inside scheduler and $outside other pins through one gate"
+    }
+  }
+  return $cuts
+}
+
+# find the registers and the loads to move
+set enable_flop [find_register $enable_register]
+set enable_net [output_net $enable_flop]
+puts "eco: register $enable_register is [plain_name $enable_flop], output net [$enable_net getName]"
+set state_nets {}
+foreach register $state_registers {
+  set flop [find_register $register]
+  lappend state_nets [output_net $flop]
+  puts "eco: register $register is [plain_name $flop], output net [[output_net $flop] getName]"
+}
+
+# The flops give QN, so the flag's own net carries its complement.
+set cuts [sort_loads $enable_net 1]
+if {![llength $cuts]} { error "eco: no load of $enable_register leads into the scheduler" }
+
+# Take the fill and decap cells of the gate's implant nearest to a point, as {distance cell}.
+proc gaps_near {x y vt} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp "^(DECAP|FILLER).*_ASAP7_75t_$vt\$" $master]} continue
+    lassign [$inst getLocation] left bottom
+    lappend found [list [expr {abs($left - $x) + abs($bottom - $y)}] $inst]
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+# Place a new cell in the nearest gap that is wide enough. The fill or decap cell there is
+# removed, and the rest of the gap is filled again at the end.
+proc place_in_gap {inst x y} {
+  global removed_fill
+  set master [$inst getMaster]
+  set vt [lindex [split [$master getName] _] end]
+  foreach entry [gaps_near $x $y $vt] {
+    set gap [lindex $entry 1]
+    if {[[$gap getMaster] getWidth] < [$master getWidth]} continue
+    lassign [$gap getLocation] left bottom
+    set orient [$gap getOrient]
+    set gap_name [$gap getName]
+    lappend removed_fill "$gap_name [[$gap getMaster] getName]"
+    odb::dbInst_destroy $gap
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    puts [format "eco: placed %s (%s) at %.3f %.3f um in place of %s, %.2f um from its pins" [$inst getName] \
+      [$master getName] [expr {$left / 1000.0}] [expr {$bottom / 1000.0}] $gap_name [expr {[lindex $entry 0] / 1000.0}]]
+    return
+  }
+  error "eco: no gap for [$inst getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+# centre of a set of pins, in database units
+proc pins_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Keep the global routes of the released layout and reroute only the nets edited below.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+set changed_nets [list $enable_net {*}$state_nets]
+set added_cells {}
+set removed_fill {}
+
+# Make one gate for each polarity of the cut loads. From the QN outputs, the AND of both bits is
+# the complement of the new fill enable (state IDLE), and their NAND is the enable itself.
+set gate_masters {1 AND2x2_ASAP7_75t_R 0 NAND2x1_ASAP7_75t_R}
+foreach polarity {1 0} {
+  set loads {}
+  foreach cut $cuts {
+    if {[lindex $cut 1] == $polarity} { lappend loads [lindex $cut 0] }
+  }
+  if {![llength $loads]} continue
+  set name [expr {$polarity ? "${gate_name}_n" : $gate_name}]
+  set master [[ord::get_db] findMaster [dict get $gate_masters $polarity]]
+  set gate [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  [$gate findITerm A] connect [lindex $state_nets 0]
+  [$gate findITerm B] connect [lindex $state_nets 1]
+  [$gate findITerm Y] connect $net
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $net
+    puts "eco: moved [plain_name [$pin getInst]]/[[$pin getMTerm] getName] from [$enable_net getName] to $name"
+  }
+  set pins $loads
+  foreach state_net $state_nets { lappend pins [$state_net getFirstOutput] }
+  place_in_gap $gate {*}[pins_centre $pins]
+  lappend added_cells $gate
+  lappend changed_nets $net
+  puts "eco: added $name ([$master getName]) driving [llength $loads] loads from [join [lmap state_net $state_nets {$state_net getName}] { and }]"
+}
+global_connect
+
+# Return the worst slack, in ps, of the paths through the new gates in every scene.
+proc changed_slack {delay} {
+  global added_cells
+  set pins [lmap cell $added_cells { get_pins [$cell getName]/Y }]
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -through $pins -path_delay $delay -scene [$scene name] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+proc report_changed {label} {
+  puts [format "eco: %s, changed paths setup %.1f ps, hold %.1f ps" $label [changed_slack max] [changed_slack min]]
+}
+
+# Time the changed paths on wires estimated from the placement, and size the new gates to a
+# faster implant of the same footprint while setup fails there.
+estimate_parasitics -placement
+report_changed "estimated wires"
+foreach vt {L SL} {
+  if {[changed_slack max] >= 0} break
+  foreach cell $added_cells {
+    set faster [regsub {_[A-Z]+$} [[$cell getMaster] getName] _$vt]
+    replace_cell [$cell getName] $faster
+    puts "eco: sized [$cell getName] to $faster"
+  }
+  report_changed "after sizing"
+}
+
+# Pad a hold miss with a delay buffer after each new gate, placed in a gap beside it.
+if {[changed_slack min] < 0} {
+  set buffers {}
+  foreach cell $added_cells {
+    set loads {}
+    foreach pin [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} { lappend loads [get_pins [plain_name [$pin getInst]]/[[$pin getMTerm] getName]] }
+    }
+    insert_buffer -buffer_cell $hold_buffer -load_pins $loads -buffer_name [$cell getName]_hold -net_name [$cell getName]_hold
+    foreach pin [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} { set buffer [$pin getInst] }
+    }
+    lassign [$cell getLocation] x y
+    place_in_gap $buffer $x $y
+    lappend buffers $buffer
+    lappend changed_nets [[$buffer findITerm Y] getNet]
+    puts "eco: added hold buffer [$buffer getName] after [$cell getName]"
+  }
+  lappend added_cells {*}$buffers
+  report_changed "after hold buffers"
+}
+
+# Drop the wires of every edited net, so that the router draws them again from their pins.
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "eco: global routes renewed for [llength $changed_nets] nets: [join [lmap net $changed_nets {$net getName}] {, }]"
+
+# detailed route, which loads every sound wire and draws the edited nets
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+set antenna_nets [check_antennas -report_file $reports/eco_antenna.txt]
+if {$antenna_nets} { error "eco: $antenna_nets nets break the antenna rules" }
+
+# Fill what is left of the gaps, with names of their own.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${name}_ASAP7_75t_$tag }
+}
+set before [llength [$block getInsts]]
+filler_placement -prefix ECO1_FILLER_ $fill_cells
+global_connect
+check_placement
+puts "eco: [expr {[llength [$block getInsts]] - $before}] fill cells added, removed [llength $removed_fill]: [join $removed_fill {, }]"
+puts "eco: [llength $added_cells] logic cells added: [join [lmap cell $added_cells {string cat [$cell getName] { } [[$cell getMaster] getName]}] {, }]"
+
+save_stage final
+
+# Time the extracted wires. The step fails if a changed path misses setup or hold.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_scenes $reports/eco_wns.txt
+report_checks -through [lmap cell $added_cells { get_pins [$cell getName]/Y }] -path_delay min_max -format full_clock -fields {capacitance slew fanout} > $reports/eco_paths.txt
+report_changed "extracted wires"
+if {[changed_slack max] < 0 || [changed_slack min] < 0} { error "eco: a changed path fails after routing" }

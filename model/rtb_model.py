@@ -812,3 +812,149 @@ class Ingress:
         if not self.remaining:
             self.pages.append((self.page, self.beats))
         return "data"
+
+
+# Run control
+
+IDLE = "idle"
+RUNNING = "running"
+STOPPING = "stopping"
+STOPPED = "stopped"
+
+STATUS_RUNNING = 1 << 0
+STATUS_STOPPED = 1 << 1
+STATUS_IDLE = 1 << 2
+STATUS_HELD_LOW = 16
+STATUS_BITS = {IDLE: STATUS_IDLE, RUNNING: STATUS_RUNNING, STOPPING: STATUS_RUNNING, STOPPED: STATUS_STOPPED}
+
+SPILL_BEATS_RESET = 256
+SPILL_BEATS_LEGAL = range(144, 369, 16)
+
+
+class RunControl:
+    """Run state, configuration copy and input FIFO order around a scheduler.
+
+    `fill_after_stop` is the 1.1 rule, fill in every state but IDLE. Release
+    1.0 filled only while RUNNING, which `fill_after_stop=False` gives.
+    """
+
+    def __init__(self, scheduler=None, fill_after_stop=True):
+        self.scheduler = scheduler or Scheduler()
+        self.fill_after_stop = fill_after_stop
+        self.apb_reset()
+        self.core_reset()
+
+    def apb_reset(self):
+        self.hmb_base = 0
+        self.spill_beats = SPILL_BEATS_RESET
+
+    def core_reset(self):
+        self.state = IDLE
+        self.active_base = 0
+        self.active_spill_beats = SPILL_BEATS_RESET
+        self.waiting = []
+        self.taken = []
+        self.scheduler.core_reset()
+
+    # CTRL, STATUS and configuration
+
+    def command(self, start=False, stop=False):
+        before = self.state
+        if before == IDLE and start:
+            self.active_base = self.hmb_base
+            self.active_spill_beats = self.spill_beats
+            self.state = RUNNING
+        elif before == STOPPED and start:
+            self.state = RUNNING
+        elif before == RUNNING and stop:
+            self.state = STOPPING
+        self.take_input()
+
+    def status(self):
+        return STATUS_BITS[self.state] | (self.scheduler.pages_held() << STATUS_HELD_LOW)
+
+    def write_config(self, hmb_base=None, spill_beats=None):
+        """Write the pclk configuration and return True when it is refused (PSLVERR)."""
+        if self.state != IDLE:
+            return True
+        if spill_beats is not None and spill_beats not in SPILL_BEATS_LEGAL:
+            return True
+        if hmb_base is not None:
+            self.hmb_base = hmb_base & ((0xFF << 32) | HMB_BASE_LO_MASK)
+        if spill_beats is not None:
+            self.spill_beats = spill_beats
+        return False
+
+    def takes_header(self):
+        return self.state == RUNNING
+
+    def fill_enabled(self):
+        if self.fill_after_stop:
+            return self.state != IDLE
+        return self.state == RUNNING
+
+    # Input FIFO
+
+    def send_header(self, page, deadline):
+        self.waiting.append((KIND_PAGE, page, deadline))
+        self.take_input()
+
+    def send_release(self, group):
+        self.waiting.append((KIND_RELEASE, group, 0))
+        self.take_input()
+
+    def take_input(self):
+        # The FIFO is read only at its head, so a page header that waits holds back
+        # every beat behind it, release beats included.
+        while self.waiting:
+            kind, number, deadline = self.waiting[0]
+            if kind == KIND_RELEASE:
+                self.scheduler.release(number)
+                outcome = "release"
+            else:
+                if not self.takes_header():
+                    return
+                outcome = self.scheduler.header(number, deadline)
+                if outcome == WAIT:
+                    return
+            self.taken.append((kind, number, outcome))
+            self.waiting.pop(0)
+
+    # Spill and fill events
+
+    def page_written(self, page, write_error=False):
+        self.scheduler.spill_done(page, write_error)
+
+    def next_fill(self):
+        if not self.fill_enabled():
+            return None
+        return self.scheduler.next_fill()
+
+    def page_pushed(self, page):
+        self.scheduler.pushed(page)
+
+    def page_read(self, page):
+        self.scheduler.read_out(page)
+        self.take_input()
+
+    def paths_idle(self):
+        """Both paths have been idle for two core cycles in a row."""
+        busy = [group for group in self.scheduler.chosen
+                if self.scheduler.groups[group].next_index > self.scheduler.groups[group].pushed]
+        if busy or SPILLING in self.scheduler.state:
+            raise RuntimeError("paths reported idle while a page is spilled or filled")
+
+        held = self.scheduler.pages_held()
+        if self.state == STOPPING:
+            self.state = STOPPED if held else IDLE
+        elif self.state == STOPPED and not held:
+            self.state = IDLE
+
+    # Resets
+
+    def nfi_reset(self, cut_page=None):
+        """Flush both FIFOs, cut the page at wp_in and rewind every chosen group."""
+        self.waiting = []
+        if cut_page is not None:
+            self.scheduler.abort(cut_page)
+        self.scheduler.nfi_reset()

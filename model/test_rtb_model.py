@@ -779,6 +779,334 @@ class NfiReset(unittest.TestCase):
         self.assertEqual(scheduler.pages_held(), 0)
 
 
+def started(base=0x13_CE00_0000, **options):
+    control = rtb.RunControl(**options)
+    assert not control.write_config(hmb_base=base)
+    control.command(start=True)
+    return control
+
+
+def spill_through(control, group, deadline, release=True):
+    for page in control.scheduler.pages_of(group):
+        control.send_header(page, deadline)
+        control.page_written(page)
+    if release:
+        control.send_release(group)
+
+
+def drain(control):
+    """Fill and read every page that the block fills, then let both paths rest."""
+    order = []
+    while True:
+        item = control.next_fill()
+        if item is None:
+            break
+        control.page_pushed(item.page)
+        control.page_read(item.page)
+        order.append(item.page)
+    control.paths_idle()
+    return order
+
+
+def run_bits(control):
+    return control.status() & 0x7
+
+
+class RunControlRules(unittest.TestCase):
+
+    def pages(self, group, first=0):
+        return [rtb.group_index(group, member) for member in range(first, rtb.PAGES_PER_GROUP)]
+
+    def test_fill_enable_by_state(self):
+        control = rtb.RunControl()
+        control.send_header(0x000, 1)
+        self.assertEqual(control.taken, [])
+        seen = {}
+        for step in ("idle", "start", "stop", "rest"):
+            if step == "start":
+                control.command(start=True)
+            elif step == "stop":
+                control.command(stop=True)
+            elif step == "rest":
+                control.page_written(0x000)
+                control.paths_idle()
+            seen[control.state] = (control.fill_enabled(), control.takes_header())
+        self.assertEqual(seen, {
+            rtb.IDLE: (False, False),
+            rtb.RUNNING: (True, True),
+            rtb.STOPPING: (True, False),
+            rtb.STOPPED: (True, False),
+        })
+
+    def test_drain_to_idle_without_start(self):
+        print("model: STOP drains released groups to IDLE", flush=True)
+        control = started()
+        spill_through(control, 3, 0x200)
+        spill_through(control, 9, 0x100)
+        first = control.next_fill()
+        control.page_pushed(first.page)
+        control.page_read(first.page)
+
+        control.command(stop=True)
+        self.assertEqual(run_bits(control), rtb.STATUS_RUNNING)
+        order = drain(control)
+        self.assertEqual([first.page] + order, self.pages(9) + self.pages(3))
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+        self.assertEqual(control.scheduler.delivered, 32)
+
+    def test_stop_in_middle_of_fill(self):
+        control = started()
+        spill_through(control, 12, 0x010)
+        spill_through(control, 30, 0x020)
+        items = [control.next_fill() for _ in range(7)]
+        for item in items[:6]:
+            control.page_pushed(item.page)
+        for item in items[:5]:
+            control.page_read(item.page)
+
+        # page 5 is part way out at wp_out and page 6 is being filled
+        control.command(stop=True)
+        control.page_read(items[5].page)
+        control.page_pushed(items[6].page)
+        control.page_read(items[6].page)
+        order = drain(control)
+        self.assertEqual(order, self.pages(12, 7) + self.pages(30))
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+
+    def test_unreleased_group_keeps_stopped(self):
+        control = started()
+        spill_through(control, 20, 0x300, release=False)
+        control.command(stop=True)
+        for _ in range(3):
+            self.assertEqual(drain(control), [])
+            self.assertEqual(control.status(), rtb.STATUS_STOPPED | (16 << 16))
+        status = control.scheduler.group_status(20)
+        self.assertEqual((status["present"], status["released"]), (0xFFFF, False))
+        self.assertTrue(control.write_config(spill_beats=144))
+
+    def test_release_while_stopped(self):
+        print("model: STOPPED part way through a drain, then IDLE", flush=True)
+        control = started()
+        spill_through(control, 3, 0x050)
+        spill_through(control, 9, 0x040, release=False)
+        control.command(stop=True)
+        statuses = [control.status()]
+
+        self.assertEqual(drain(control), self.pages(3))
+        statuses.append(control.status())
+
+        # the release arrives while STOPPED, and the fill goes on without START
+        control.send_release(9)
+        self.assertEqual(drain(control), self.pages(9))
+        statuses.append(control.status())
+        self.assertEqual(statuses, [
+            rtb.STATUS_RUNNING | (32 << 16),
+            rtb.STATUS_STOPPED | (16 << 16),
+            rtb.STATUS_IDLE,
+        ])
+
+    def test_release_while_stopping(self):
+        control = started()
+        spill_through(control, 40, 0x070, release=False)
+        control.command(stop=True)
+        control.send_release(40)
+        self.assertEqual(drain(control), self.pages(40))
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+
+    def test_header_after_stop_holds_release(self):
+        control = started()
+        spill_through(control, 7, 0x080, release=False)
+        control.command(stop=True)
+        drain(control)
+
+        # page 0x0A0 waits at the head of the input FIFO, and the release of group 7 behind it
+        control.send_header(0x0A0, 0x090)
+        control.send_release(7)
+        self.assertFalse(control.scheduler.group_status(7)["released"])
+        self.assertEqual(drain(control), [])
+        self.assertEqual(control.status(), rtb.STATUS_STOPPED | (16 << 16))
+        self.assertEqual(len(control.waiting), 2)
+
+        control.command(start=True)
+        self.assertEqual(control.waiting, [])
+        self.assertEqual(control.taken[-2:], [(rtb.KIND_PAGE, 0x0A0, rtb.ACCEPT), (rtb.KIND_RELEASE, 7, "release")])
+        control.page_written(0x0A0)
+        self.assertEqual(drain(control), self.pages(7))
+
+    def test_start_during_drain(self):
+        print("model: START during a drain", flush=True)
+        control = started()
+        spill_through(control, 4, 0x100)
+        spill_through(control, 5, 0x110, release=False)
+        first = control.next_fill()
+        control.page_pushed(first.page)
+        control.command(stop=True)
+
+        # START is ignored while STATUS shows RUNNING
+        control.command(start=True)
+        self.assertEqual(control.state, rtb.STOPPING)
+        self.assertEqual(run_bits(control), rtb.STATUS_RUNNING)
+        self.assertFalse(control.takes_header())
+        control.page_read(first.page)
+        order = [first.page] + drain(control)
+        self.assertEqual(control.state, rtb.STOPPED)
+
+        # START from STOPPED in the middle of a group keeps the active copy
+        control.send_release(5)
+        item = control.next_fill()
+        control.page_pushed(item.page)
+        control.apb_reset()
+        control.command(start=True)
+        self.assertEqual(control.state, rtb.RUNNING)
+        self.assertEqual(control.active_base, 0x13_CE00_0000)
+        control.send_header(rtb.group_index(6, 0), 0x120)
+        self.assertEqual(control.taken[-1], (rtb.KIND_PAGE, rtb.group_index(6, 0), rtb.ACCEPT))
+        control.page_written(rtb.group_index(6, 0))
+        control.page_read(item.page)
+        order += [item.page] + drain(control)
+        self.assertEqual(order, self.pages(4) + self.pages(5))
+        self.assertEqual(control.scheduler.delivered, 32)
+
+    def test_configuration_refused_until_idle(self):
+        control = started(base=0x02_0000_0000)
+        spill_through(control, 1, 0x010, release=False)
+        refused = [control.write_config(hmb_base=0x04_0000_0000)]
+        control.command(stop=True)
+        refused.append(control.write_config(hmb_base=0x04_0000_0000))
+        control.paths_idle()
+        refused.append(control.write_config(hmb_base=0x04_0000_0000))
+        control.send_release(1)
+        drain(control)
+        refused.append(control.write_config(hmb_base=0x04_0000_0000))
+        self.assertEqual(refused, [True, True, True, False])
+
+        control.command(start=True)
+        self.assertEqual(control.active_base, 0x04_0000_0000)
+
+    def test_nfi_reset_during_drain(self):
+        print("model: nfi reset during a drain", flush=True)
+        control = started()
+        spill_through(control, 12, 0x010)
+        spill_through(control, 30, 0x020, release=False)
+        items = [control.next_fill() for _ in range(7)]
+        for item in items[:6]:
+            control.page_pushed(item.page)
+        for item in items[:5]:
+            control.page_read(item.page)
+        control.command(stop=True)
+
+        # The release of group 30 is still in the input FIFO and is flushed.
+        control.nfi_reset()
+        control.paths_idle()
+        self.assertEqual(control.state, rtb.STOPPED)
+        self.assertEqual(drain(control), self.pages(12, 5))
+        self.assertEqual(control.status(), rtb.STATUS_STOPPED | (16 << 16))
+
+        control.send_release(30)
+        self.assertEqual(drain(control), self.pages(30))
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+        self.assertEqual(control.scheduler.delivered, 32)
+
+    def test_core_reset_during_drain(self):
+        control = started()
+        spill_through(control, 12, 0x010)
+        spill_through(control, 13, 0x020)
+        for _ in range(5):
+            item = control.next_fill()
+            control.page_pushed(item.page)
+            control.page_read(item.page)
+        control.command(stop=True)
+        control.core_reset()
+
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+        self.assertFalse(control.fill_enabled() or control.takes_header())
+        self.assertEqual(control.active_base, 0)
+        self.assertEqual(control.hmb_base, 0x13_CE00_0000)
+        self.assertFalse(control.write_config(spill_beats=160))
+        control.command(start=True)
+        self.assertEqual((control.active_base, control.active_spill_beats), (0x13_CE00_0000, 160))
+
+    def test_release_twice(self):
+        control = started()
+        spill_through(control, 12, 0x010)
+        first = control.next_fill()
+        control.send_release(12)
+        control.page_pushed(first.page)
+        control.page_read(first.page)
+        drain(control)
+        self.assertEqual(control.scheduler.delivered, 16)
+
+        # the next wordline in the slot still needs its own release
+        spill_through(control, 12, 0x040, release=False)
+        self.assertEqual(drain(control), [])
+
+        # a release that reaches the group after it was freed is kept for the next wordline
+        control.send_release(12)
+        self.assertEqual(drain(control), self.pages(12))
+        control.send_release(12)
+        spill_through(control, 12, 0x070, release=False)
+        self.assertEqual(drain(control), self.pages(12))
+
+    def test_releases_again_after_nfi_reset(self):
+        control = started()
+        spill_through(control, 12, 0x010)
+        spill_through(control, 14, 0x020, release=False)
+        for _ in range(3):
+            item = control.next_fill()
+            control.page_pushed(item.page)
+            control.page_read(item.page)
+
+        # the release of group 14 was flushed, and both are sent again first
+        control.nfi_reset()
+        control.send_release(12)
+        control.send_release(14)
+        control.command(stop=True)
+        self.assertEqual(drain(control), self.pages(12, 3) + self.pages(14))
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+        self.assertEqual(control.scheduler.delivered, 32)
+
+        # neither release carries over to the next wordline of the slot
+        control.command(start=True)
+        spill_through(control, 12, 0x040, release=False)
+        self.assertEqual(drain(control), [])
+
+    def test_stop_ignored_unless_running(self):
+        control = rtb.RunControl()
+        control.command(stop=True)
+        self.assertEqual(control.state, rtb.IDLE)
+        control.command(start=True)
+        spill_through(control, 2, 0x010, release=False)
+        control.command(stop=True)
+        control.command(stop=True)
+        self.assertEqual(control.state, rtb.STOPPING)
+        control.paths_idle()
+        control.command(stop=True)
+        self.assertEqual(control.state, rtb.STOPPED)
+
+        # START and STOP in one write act on the state before it
+        control.command(start=True, stop=True)
+        self.assertEqual(control.state, rtb.RUNNING)
+        control.command(start=True, stop=True)
+        self.assertEqual(control.state, rtb.STOPPING)
+
+    def test_release_1_0_waits_for_start(self):
+        control = started(fill_after_stop=False)
+        spill_through(control, 3, 0x200)
+        spill_through(control, 9, 0x100)
+        first = control.next_fill()
+        control.command(stop=True)
+        control.page_pushed(first.page)
+        control.page_read(first.page)
+        self.assertEqual(drain(control), [])
+        self.assertEqual(control.status(), rtb.STATUS_STOPPED | (32 << 16))
+
+        control.command(start=True)
+        self.assertEqual(drain(control), self.pages(9, 1) + self.pages(3))
+        control.command(stop=True)
+        control.paths_idle()
+        self.assertEqual(control.status(), rtb.STATUS_IDLE)
+
+
 class CommittedCases(unittest.TestCase):
 
     def test_files_match_generator(self):

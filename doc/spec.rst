@@ -138,7 +138,8 @@ word is undefined (the entry's stale content). It is not reported.
 The reference model in ``model/rtb_model.py`` implements this format at every
 lane count, and ``model/gen_cases.py`` writes the vectors in
 ``tests/cases/format``. The model also holds the page index and group mapping,
-the HMB addresses, the descriptor rows and the scheduler's rules, and you run its
+the HMB addresses, the descriptor rows, the scheduler's rules and run control,
+and you run its
 own tests with ``python3 -m unittest discover -s model``.
 
 Host memory layout
@@ -333,6 +334,48 @@ chosen group to its first unread page, and continues with the oldest chosen grou
 first. A core reset loses every page and descriptor. The descriptor memories are
 cleared in at most 256 core cycles after the reset ends, and no header is
 accepted meanwhile.
+
+Run control
+-----------
+
+The core registers hold a run state, which decides whether ingress takes page
+headers and whether the scheduler may choose a group and issue its reads:
+
+========= ============ ============ =====================================================
+State     STATUS       Page headers Fills
+========= ============ ============ =====================================================
+IDLE      IDLE         wait         disabled
+RUNNING   RUNNING      taken        enabled
+STOPPING  RUNNING      wait         enabled
+STOPPED   STOPPED      wait         enabled
+========= ============ ============ =====================================================
+
+Release beats and write responses are handled in every state. START from IDLE
+loads the active configuration and enters RUNNING, START from STOPPED enters
+RUNNING without loading it, and STOP from RUNNING enters STOPPING. Every other
+command is ignored (see the interface document, section Run control).
+
+The state moves by itself only once both paths have been idle for two core cycles
+in a row. The paths are idle when the spill path, the fill path and the AXI master
+are, and the scheduler has no read outstanding and no descriptor clear under way.
+One idle cycle is not enough, because both flags can be set for a single cycle
+while a chunk passes from one unit to the next. STOPPING then enters STOPPED if
+any page is held and IDLE if none is, and STOPPED enters IDLE once no page is
+held. A page is held from its acceptance until its group is freed (STATUS
+[25:16]), so the count falls by 16 as the last page of each group is read at
+``wp_out``.
+
+The fill enable is simply that the state is not IDLE, and the pages of a group
+that is complete and released are filled in the same order in STOPPING and
+STOPPED as in RUNNING. IDLE is entered only with both paths idle and no page
+held, and no page header is taken in IDLE, so a fill started in STOPPED has always
+finished when the block enters IDLE, and no group can become ready for fill in
+IDLE. A drain can pause between two groups, for example when a release arrives
+late or a newly ready group waits for the next choice, so STATUS can show STOPPED
+part way through a drain and IDLE at its end.
+
+Release 1.0 enabled fills only in RUNNING, so a stopped block kept its held pages
+until the next START. Release 1.1 delivers them and reaches IDLE by itself.
 
 Clocks and modes
 ----------------

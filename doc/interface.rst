@@ -310,28 +310,74 @@ The core runs from an active copy of the configuration (``ACTIVE_*``), which is
 loaded from the pclk registers only when it starts from IDLE. A write to CTRL is
 judged against the state before the write, so at most one of START and STOP acts:
 
-=========== ================================ ================================================
-State       STATUS                           Commands
-=========== ================================ ================================================
-IDLE        IDLE = 1                         START loads the active copy and enters RUNNING
-RUNNING     RUNNING = 1                      STOP ends RUNNING, START is ignored
-STOPPED     STOPPED = 1                      START enters RUNNING without reloading
-=========== ================================ ================================================
+=========== ============= ============ ===== ================================ ===============
+State       STATUS        Page headers Fills START                            STOP
+=========== ============= ============ ===== ================================ ===============
+IDLE        IDLE = 1      wait         none  loads the active copy, RUNNING   ignored
+RUNNING     RUNNING = 1   taken        yes   ignored                          STOPPING
+STOPPING    RUNNING = 1   wait         yes   ignored                          ignored
+STOPPED     STOPPED = 1   wait         yes   RUNNING, without reloading       ignored
+=========== ============= ============ ===== ================================ ===============
 
-After STOP the block takes no new page header at ``wp_in`` and starts no new
-fill, and each path finishes the page it is working on. Release beats and the
-write responses of pages already taken are still handled. STATUS keeps RUNNING
-until both paths are idle, then shows STOPPED while any page is held and IDLE
-once none is (a group already in the output FIFO can still be read out and
-freed). The core comes out of reset in IDLE, but STATUS shows IDLE only once the
+STOPPING is a STOP in progress, and STATUS shows it as RUNNING.
+
+After STOP the block takes no new page header at ``wp_in``. Release beats and
+the write responses of pages already taken are still handled, the page being
+taken at ``wp_in`` is finished, and the block keeps filling and delivering every
+held page whose group is complete and released, in the usual order. STATUS keeps
+RUNNING until both paths have been idle for two core cycles in a row, and then
+shows STOPPED if any page is held and IDLE if none is. While STOPPED, the fills of
+released groups go on, and the block enters IDLE by itself, with no START, once no
+page is held and both paths are idle. STATUS [25:16] falls by 16 as the last page
+of each group is read at ``wp_out``.
+
+A drain can pause between two groups, for example while a release is on its way,
+so STATUS can show STOPPED part way through a drain and IDLE at its end. Only IDLE
+tells you that the drain has ended. A group that is never released, or never
+completed, keeps the block in STOPPED with its pages counted in STATUS [25:16].
+
+A page header that arrives after STOP is not taken. It waits at the head of the
+input FIFO, and every beat behind it waits with it, release beats included, until
+START. After STOP the sequencer must therefore send release beats only.
+
+The core comes out of reset in IDLE, but STATUS shows IDLE only once the
 descriptors have been cleared, at most 256 core cycles after the reset ends.
 
+Release 1.0 differed as follows:
+
+============================== ====================================== ======================================
+Case                           Release 1.0                            Release 1.1
+============================== ====================================== ======================================
+Fill after STOP                the page being filled is finished, and every held page of a complete,
+                               no other fill starts                   released group is filled and delivered
+STOPPED with released groups   held until START                       delivered, then IDLE with no START
+Release beat while STOPPED     kept, group filled after START         group filled and delivered, then IDLE
+Change of configuration        pages delivered while RUNNING, then    STOP, every group released, then wait
+                               STOP                                   for IDLE
+============================== ====================================== ======================================
+
 To start the block, write HMB_BASE_LO, HMB_BASE_HI and SPILL_BEATS while STATUS
-shows IDLE, then write START. To change the configuration later, send no more
-page headers and let the block deliver every held page while it runs, until
-STATUS [25:16] reads 0. Then write STOP, wait for IDLE, write the new values and
-START again. A block that is stopped with pages held starts no fill, so write
-START to let it deliver them first.
+shows IDLE, then write START. To stop it with every held page delivered, follow
+these steps:
+
+==== ===========================================================================
+Step Action
+==== ===========================================================================
+1    Have the sequencer send no more page headers, and let it finish the page
+     it is sending.
+2    Write STOP.
+3    Make sure that every held group is complete and released. GROUP_STATUS
+     shows a held group's present pages and its release flag. Send any missing
+     release beat. A group that misses a page needs START, the page, and STOP
+     again, because no page header is taken after STOP.
+4    Wait until STATUS shows IDLE. Keep reading ``wp_out`` meanwhile.
+==== ===========================================================================
+
+To change the configuration, stop the block with these steps, then write the
+new values and START. Before you reset the write path (``rst_nfi_n``), stop the
+block in the same way, so that the held pages are delivered before the reset
+flushes the FIFOs, and write START once the reset has ended. An nfi reset without
+these steps is also allowed, with the effects given in section Resets.
 
 Resets
 ------
@@ -439,15 +485,33 @@ Requests that meet
    * - A group becomes ready during a choice
      - It can be left to the next choice (see the specification, section Scheduler).
    * - Configuration write while not IDLE
-     - Ignored with PSLVERR. The active copy never changes while the core runs.
+     - Ignored with PSLVERR, in STOPPED and during a drain too. The active copy never changes while the core runs.
    * - Configuration write in the first pclk cycles after START
      - May be accepted, because the pclk domain sees IDLE end up to three pclk cycles late. The active copy is already loaded, so the value takes effect at the next START from IDLE.
    * - START and STOP in one write
      - Judged against the state before the write, so only the command that applies to that state acts.
-   * - START while a STOP is still draining
-     - Ignored, because STATUS still shows RUNNING. Wait for STOPPED, then write START.
-   * - STOP while STOPPED or IDLE
+   * - START during a drain
+     - Ignored while STATUS shows RUNNING (STOPPING), including a START that reaches the core in the cycle the block enters STOPPED. From STOPPED, START enters RUNNING without reloading the active copy, page headers are taken again, and the fill goes on. No page is lost or delivered twice in either case. START after the drain has reached IDLE loads the active copy as usual.
+   * - STOP while STOPPING, STOPPED or IDLE
      - Ignored.
+   * - STOP in the middle of a fill
+     - The page in progress and the rest of its group are delivered, then every other complete and released group in the usual order. The block then enters IDLE, or STOPPED while a group that is incomplete or not released is held.
+   * - Release beat while STOPPED or STOPPING
+     - Taken. The group is filled once it is complete and delivered, and the block then enters IDLE if no page is left.
+   * - Page header sent after STOP
+     - Not taken. It waits at the head of the input FIFO until START, and every beat behind it waits with it, release beats included. A group whose release waits there stays held, so the block stays in STOPPED, and ``wp_in_ready`` falls once the FIFO is full.
+   * - Held group never released
+     - Never filled. After STOP the block stays in STOPPED with the group's pages counted in STATUS [25:16], and configuration writes are refused. GROUP_STATUS shows the group present and not released. Its release lets the drain end in IDLE. START, or a core reset (which loses every held page), also ends the STOPPED state.
+   * - nfi reset during a drain
+     - As in section Resets. Pages being filled are discarded, and every page not fully read at ``wp_out`` is delivered again from its header once the reset has ended. The run state is kept, and a STOP in progress can reach STOPPED while the nfi domain is in reset. The drain then goes on and ends in IDLE once every held page has been read. A release beat still in the input FIFO is flushed, and its group keeps the block in STOPPED until the release is sent again.
+   * - Core reset during a drain
+     - Every held page is lost, and pages already read at ``wp_out`` stay delivered. The block is IDLE after the reset, with the active copy at its reset values, and you must configure it, START it and send the lost pages again.
+   * - Mode switch during a drain
+     - No effect on the drain. No word is lost or repeated.
+   * - Release beat sent twice for one group
+     - The second release has no effect while the group is held and not yet freed, because the flag is already set and is cleared when the group is freed. A release handled in the cycle the group is freed, or later, finds no page held and is kept as a release before the group is complete, so the next wordline sent to that slot is filled as soon as it is complete, without its own release.
+   * - Releases sent again after an nfi reset
+     - A release flushed from the input FIFO takes effect when it comes again. A release that was handled before the reset has no effect when it comes again, as long as its group is still held (see Release beat sent twice). Send them right after the reset, ahead of any page header.
    * - Two error events in one cycle
      - Both IRQ_STATUS bits are set, CNT_ERRORS counts both, and FIRST_ERROR takes the lower kind number.
    * - Event in the cycle of an IRQ_STATUS write that clears its bit

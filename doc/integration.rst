@@ -286,27 +286,29 @@ Step Access                    Value                     Notes
 4    write SPILL_BEATS (0x018) 144 to 368 in steps of 16 only to change the reset value 256
 5    write IRQ_ENABLE (0x034)  events for ``apb_irq``    bits 0 to 6, as IRQ_STATUS
 6    write CTRL (0x004)        0x1 (START)               STATUS bit 0 (RUNNING) rises
-7    write CTRL (0x004)        0x2 (STOP)                to stop
-8    read STATUS (0x008)       until bit 1 (STOPPED) or  RUNNING stays until both paths rest
-                               bit 2 (IDLE) is 1
+7    write CTRL (0x004)        0x2 (STOP)                after the sequencer's last page header
+8    read STATUS (0x008)       until bit 2 (IDLE) is 1   every held group must be released first
 ==== ========================= ========================= ==========================================
 
 A configuration write while the block is neither IDLE nor in reset, or a SPILL_BEATS value
 outside the steps, is ignored and answered with ``apb_pslverr``. START from STOPPED runs
 again with the configuration already loaded.
 
-STOP ends the intake of page headers and starts no new fill, so pages still held stay held,
-and STATUS shows STOPPED until none is held. To change the configuration without a core
-reset, have the sequencer send no more foggy pages, wait until STATUS bits [25:16] (pages
-held) read 0, then STOP, wait for IDLE, write the new values and START. A core reset also
-returns the block to IDLE, with every page lost.
+STOP ends the intake of page headers. From release 1.1 the block then fills and delivers
+every held page of a complete, released group and enters IDLE by itself, where release 1.0
+kept them until the next START. STATUS can show STOPPED (bit 1) while a drain pauses between
+groups, and it stays there while a group that is not released or not complete is held, so
+wait for IDLE. To change the configuration without a core reset, stop the block in this way,
+then write the new values and START. Stop it the same way before you assert ``rst_nfi_n``,
+so that the held pages are delivered before the FIFOs are flushed, and START it once the
+reset has ended. A core reset also returns the block to IDLE, with every page lost.
 
 Sequencer duties
 ----------------
 
 The write-path sequencer keeps the block free of drops by following the rules below. The
 interface document gives them in full (section Write path input, subsection Wordline slots,
-and sections Resets and Requests that meet).
+and sections Run control, Resets and Requests that meet).
 
 ========== ================================================================================
 Duty       Rule
@@ -325,11 +327,20 @@ Cut page   A page cut short by an nfi reset, or by a header in its middle, is re
            INPUT_ABORT (IRQ_STATUS bit 4). Send it again in full. Its header waits until
            the cut page has been written, and the group is not filled until the page
            comes again.
+After STOP Send no page header, only release beats. A header sent after STOP waits at
+           the head of the input FIFO until START and holds back every release behind it.
+Drain      Before you wait for IDLE, release every held group, also one whose fine pass
+           is not yet due, and read its pages at ``wp_out``. A group left unreleased keeps
+           the block in STOPPED.
 nfi reset  Discard the part of a page read at ``wp_out``, because every page not fully
-           read comes again from its header. Send again the release of every group that you have
-           released and not yet read to its last page, because a release still in the
-           input FIFO is flushed with it. A second release of a group has no effect.
-Core reset Send every page and release again once the block runs.
+           read comes again from its header. Right after the reset, ahead of any page
+           header, send again the release of every group that you have released and not
+           yet read to its last page, because a release still in the input FIFO is flushed
+           with it (bench run ``release_after_reset``). A second release has no effect while
+           its group is held. One that reaches a group already freed counts for the next
+           wordline of that slot, so send none for a group that has left.
+Core reset Send again every page not yet read at ``wp_out``, with its release, once the
+           block runs.
 ========== ================================================================================
 
 Test

@@ -196,3 +196,73 @@ group number, 4 KB and 512-byte burst alignment in the 24 MB window, the
 descriptor fit (32,256 of 32,768 bits), the descriptor accesses per page against
 the 512 core cycles of a page, the 256-cycle descriptor clear after a core reset,
 the resets, STOP and START, deadline wrap, and the register map.
+
+Review of the 1.1 run-control change
+------------------------------------
+
+Release 1.1 lets the scheduler fill in every run state but IDLE, so a stopped
+block delivers its held pages and enters IDLE by itself. The change was reviewed
+by reading its plan, the specification and the RTL patch, together with the
+run-state logic of the core registers and the group state of the scheduler that
+the patch touches, and by working the cases below through the run-control rules
+and the reference model. It found no fault in the patch. The rows below are the
+hazards that the new behaviour exposes, and each is closed by a rule in the
+interface (section Run control) and the integration notes. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A page header sent after STOP blocks the releases behind it. STOP is written while group 7 (die 2 slot 1) is complete and not released, and the sequencer then sends the first header of the next wordline (page 0x0A0, die 2 slot 2) followed by the release of group 7. The header is not taken and waits at the head of the input FIFO, the release waits behind it, and the block stays in STOPPED with group 7 counted in STATUS [25:16] and refuses every configuration write until START.
+     - major
+     - None in the RTL. Ingress reads the input FIFO only at its head, and letting release beats pass a waiting header would take a second read port. The sequencer sends no page header after STOP, and START lets the header and the beats behind it in.
+     - ``stop_release``, with a release taken while STOPPED. No bench run sends a header after STOP, and the model's run-control tests hold the release behind the header until START.
+   * - C2
+     - START during the drain races the step from STOPPING to STOPPED. Software writes STOP, reads RUNNING, and writes START to go on. A START that reaches the core in the cycle the second idle cycle moves the block to STOPPED is judged against STOPPING and ignored, so the block drains to STOPPED or IDLE with page headers waiting at ``wp_in``. In the other order, software reads STOPPED, the drain reaches IDLE, and its START then loads the configuration from the pclk registers.
+     - minor
+     - None. Every CTRL write is judged against the state before it, and no page is lost or delivered twice either way. Read STATUS after START and write START again until RUNNING shows. The pclk registers change only in IDLE or by an APB reset, so a START from IDLE loads the same values unless an APB reset came between.
+     - ``stop_start``.
+   * - C3
+     - A group that is never released keeps the block in STOPPED. Group 20 (die 6 slot 2) is complete and not released, so after STOP the block shows STOPPED with STATUS [25:16] at 16 for good and refuses every configuration write. A group left incomplete by a page cut at ``wp_in`` (INPUT_ABORT) does the same, and after STOP its missing page cannot be sent, because page headers wait until START.
+     - major
+     - None, as in release 1.0, because the block cannot tell a late release from one that never comes. The stop procedure releases every held group before it waits for IDLE. GROUP_STATUS shows a group present and not released, and an incomplete group needs START, its page and STOP again.
+     - ``stop_drain``, in which an unreleased group keeps the block in STOPPED until its release arrives.
+   * - C4
+     - An nfi reset during the drain could deliver pages twice or lose them. After STOP, pages 0 to 4 of group 12 (die 4 slot 0) have been read at ``wp_out``, page 5 is part way out, page 6 is being filled, and the release of group 30 (die 10 slot 0) is still in the input FIFO. ``rst_nfi_n`` flushes both FIFOs. The fill is held while the core sees the reset, so both paths rest and the STOP can reach STOPPED during it. Under the 1.0 fill rule the rewound group would then wait for START, and under either rule group 30 stays unreleased and keeps the block in STOPPED.
+     - major
+     - The scheduler rewinds every chosen group to its first unread page in every run state, and the fill enable outside IDLE lets pages 5 to 15 come again from STOPPED, while pages 0 to 4 do not. The sequencer sends its releases again right after the reset, so group 30 is delivered and the block enters IDLE.
+     - ``stop_reset_nfi`` and ``release_after_reset``, and the model's tests of the same case.
+   * - C5
+     - A core reset during the drain loses the held pages. It comes while group 12 drains, after pages 0 to 4 have been read at ``wp_out``. Pages 5 to 15 and every other held page are lost, and the block comes back IDLE with the active copy at its reset values. A sequencer that sends all of group 12 again gets pages 0 to 4 twice, and one that sends none loses pages 5 to 15.
+     - minor
+     - None in the RTL, as in release 1.0. After it has configured and started the block, the sequencer sends again only the pages not yet read at ``wp_out``, with their releases.
+     - ``stop_reset_core``.
+   * - C6
+     - A configuration write accepted during the drain would take effect by chance. A block in STOPPED is still filling in release 1.1. A new HMB_BASE accepted there would be used only if the drain reached IDLE before the next START, because START from STOPPED does not reload the active copy.
+     - major
+     - Configuration writes stay refused with PSLVERR until STATUS shows IDLE, as in release 1.0. The patch leaves that check, which follows the core's IDLE state, unchanged.
+     - The model's test of the refusal until IDLE. No bench run of the change writes the configuration during a drain, so the check of R9 stands for it.
+   * - C7
+     - STATUS shows STOPPED part way through a drain. STOP comes while group 3 (die 1 slot 0) is filled, and the release of group 9 (die 3 slot 0), which is complete, arrives only after group 3's last page has been pushed. Both paths rest for two cycles, so STATUS shows STOPPED with group 9 counted, and IDLE once group 9 has been read. Software that takes STOPPED for the end of the drain, as the 1.0 procedure allowed, writes its configuration too early (refused) or writes START, which ends the drain.
+     - minor
+     - None, because the state is right. STOPPED with pages held means only that no group can be filled at that moment. The stop procedure waits for IDLE.
+     - ``stop_drain`` and ``stop_release``.
+   * - C8
+     - A release sent again after an nfi reset can release the next wordline. The sequencer sends again the release of group 12 (die 4 slot 0, wordline 9). If it is handled in the cycle that group 12 is freed, or later, the scheduler sets the flag of the empty group, because a release is kept for a group that is not complete. Wordline 12, sent next into slot 0, is then filled as soon as it is complete, without its own release, and holds ``wp_out`` ahead of its fine pass (second review, case 1).
+     - major
+     - None in the RTL, because a release may come before a group's first page. The sequencer sends the releases again right after the reset, ahead of any page header, and only for groups not yet read to their last page. Each of those groups still has at least one page of 512 beats to deliver, so the release reaches it while it is held.
+     - ``release_after_reset`` and ``release_twice``. Neither is known to send a release after its group is freed, and the model's tests show that such a release counts for the next wordline.
+
+The same pass also found these sound: the fill order after STOP, which is the
+earliest-deadline order of RUNNING, the fill enable falling at IDLE, which never
+cuts a fill because IDLE needs both paths idle with no page held, a mode switch
+during a drain, which changes neither the run state nor the group state, STOP
+while STOPPING, STOPPED or IDLE, and STATUS bit 0, which shows STOPPING as
+RUNNING.

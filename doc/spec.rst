@@ -341,14 +341,14 @@ Run control
 The core registers hold a run state, which decides whether ingress takes page
 headers and whether the scheduler may choose a group and issue its reads:
 
-========= ============ ============ =====================================================
+========= ============ ============ ========
 State     STATUS       Page headers Fills
-========= ============ ============ =====================================================
+========= ============ ============ ========
 IDLE      IDLE         wait         disabled
 RUNNING   RUNNING      taken        enabled
 STOPPING  RUNNING      wait         enabled
 STOPPED   STOPPED      wait         enabled
-========= ============ ============ =====================================================
+========= ============ ============ ========
 
 Release beats and write responses are handled in every state. START from IDLE
 loads the active configuration and enters RUNNING, START from STOPPED enters
@@ -365,7 +365,7 @@ held. A page is held from its acceptance until its group is freed (STATUS
 [25:16]), so the count falls by 16 as the last page of each group is read at
 ``wp_out``.
 
-The fill enable is simply that the state is not IDLE, and the pages of a group
+The fill enable is that the state is not IDLE, and the pages of a group
 that is complete and released are filled in the same order in STOPPING and
 STOPPED as in RUNNING. IDLE is entered only with both paths idle and no page
 held, and no page header is taken in IDLE, so a fill started in STOPPED has always

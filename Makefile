@@ -144,13 +144,16 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(BUILD)/final.odb flow/views.tcl $(VIEWS)/$(TOP)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
 
-# own checks of the placed design
-check-floorplan: $(BUILD)/placed.odb
-	DEF_FILE=$(BUILD)/floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl
-	DEF_FILE=$(BUILD)/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
+# Own checks of the placed design. An ECO places nothing anew, so its routed design is checked.
+PLACED_STAGE ?= placed
+CHECK_STAGES ?= floorplan $(PLACED_STAGE)
+check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
+	@for stage in $(CHECK_STAGES); do \
+	  DEF_FILE=$(BUILD)/$$stage.def openroad -exit -no_init scripts/check_floorplan.tcl || exit 1; \
+	done
 
-check-slvt: $(BUILD)/placed.odb
-	python3 scripts/slvt_share.py $(BUILD)/placed.def
+check-slvt: $(BUILD)/$(PLACED_STAGE).odb
+	python3 scripts/slvt_share.py $(BUILD)/$(PLACED_STAGE).def
 
 # skew and insertion delay after the tree, or after routing with STAGE=final, in four runs at once
 STAGE ?= cts
@@ -236,13 +239,13 @@ SIM_SEED ?= 1
 
 .PHONY: xcheck scan-netlist scan-flush
 xcheck:
-	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --out $(SIMCHK)/xcheck --seed $(SIM_SEED)
+	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --design $(DESIGN) --out $(SIMCHK)/xcheck --seed $(SIM_SEED)
 
 scan-netlist: $(SIMCHK)/placed.v
 
-$(SIMCHK)/placed.v: $(BUILD)/placed.odb scripts/write_netlist.tcl
+$(SIMCHK)/placed.v: $(BUILD)/$(PLACED_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	DB_FILE=$(BUILD)/placed.odb NETLIST_FILE=$@.new $(ROUTE) scripts/write_netlist.tcl > $(SIMCHK)/write_netlist.log 2>&1 || { tail -20 $(SIMCHK)/write_netlist.log; exit 1; }
+	DB_FILE=$(BUILD)/$(PLACED_STAGE).odb NETLIST_FILE=$@.new $(ROUTE) scripts/write_netlist.tcl > $(SIMCHK)/write_netlist.log 2>&1 || { tail -20 $(SIMCHK)/write_netlist.log; exit 1; }
 	@mv $@.new $@
 
 scan-flush: $(SIMCHK)/placed.v

@@ -53,7 +53,28 @@ proc is_repeater {master} {
   return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
 }
 
-# List the register and macro pins that a cell input reaches through logic, as {cell pin}.
+# List the registers behind a clock gate, through the buffers of its tree.
+proc gated_registers {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[is_repeater [$inst getMaster]]} {
+        lappend pending [output_net $inst]
+      } else {
+        lappend found [plain_name $inst]
+      }
+    }
+  }
+  return $found
+}
+
+# List the register and macro pins that a cell input reaches through logic, as {cell pin}. The
+# enable of a clock gate counts as a pin of each register behind the gate.
 # Scan pins are named apart, because a scan chain that passes a register stays as it is.
 proc endpoints {start_pin} {
   set found {}
@@ -65,6 +86,10 @@ proc endpoints {start_pin} {
     set inst [$pin getInst]
     if {[dict exists $seen [$inst getName]]} continue
     set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] && [[$pin getMTerm] getName] eq "ENA"} {
+      foreach register [gated_registers $inst] { lappend found [list $register ENA] }
+      continue
+    }
     if {[is_register $master]} {
       lappend found [list [plain_name $inst] [[$pin getMTerm] getName]]
       continue
@@ -107,7 +132,8 @@ proc sort_loads {net inverted} {
       puts "eco: follow $label, reaches $inside scheduler and $outside other pins"
       lappend cuts {*}[sort_loads [output_net $inst] [expr {$inverted ^ $flip}]]
     } else {
-      error "eco: $label reaches $inside scheduler and $outside other pins through one gate"
+      set others [lmap end $ends { if {[string first $target_prefix [lindex $end 0]] == 0 && [lindex $end 1] ni {SI SE}} continue; set end }]
+      error "eco: $label reaches $inside scheduler and $outside other pins through one gate: [join $others {, }]"
     }
   }
   return $cuts
@@ -158,7 +184,7 @@ proc place_in_gap {inst x y} {
     $inst setOrient $orient
     $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
-    puts [format "eco: placed %s (%s) at %.3f %.3f um in place of %s, %.2f um from its pins" [$inst getName] \
+    puts [format "eco: placed %s (%s) at %.3f %.3f um in place of %s, %.2f um from the aim" [$inst getName] \
       [$master getName] [expr {$left / 1000.0}] [expr {$bottom / 1000.0}] $gap_name [expr {[lindex $entry 0] / 1000.0}]]
     return
   }
@@ -177,16 +203,60 @@ proc pins_centre {pins} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# Keep the global routes of the released layout and reroute only the nets edited below.
+# Return the worst slack, in ps, of the paths through the new cells in every scene.
+proc changed_slack {delay} {
+  global added_cells
+  set pins [lmap cell $added_cells { get_pins [$cell getName]/Y }]
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -through $pins -path_delay $delay -scene [$scene name] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+proc report_changed {label} {
+  puts [format "eco: %s, changed paths setup %.1f ps, hold %.1f ps" $label [changed_slack max] [changed_slack min]]
+}
+
+# Route the edited nets. Their old wires go first, so that the router draws them from their pins,
+# and every other wire is loaded as it stands.
+proc route_changed {} {
+  global changed_nets touched_nets reports signal_layers top_signal_layer
+  foreach net $touched_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  puts "eco: global routes renewed for [llength $touched_nets] nets: [join [lmap net $touched_nets {$net getName}] {, }]"
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_signal_layer -verbose 1
+  lappend changed_nets {*}$touched_nets
+  set touched_nets {}
+}
+
+# Time the routed wires. The extraction reaches the timer only through a SPEF file.
+proc time_routed {} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+  read_spef $build_dir/final.spef
+}
+
+# Keep the global routes of the released layout, and reroute only the nets edited below.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-set changed_nets [list $enable_net {*}$state_nets]
+set touched_nets [list $enable_net {*}$state_nets]
+set changed_nets {}
 set added_cells {}
 set removed_fill {}
 
 # Make one gate for each polarity of the cut loads. From the QN outputs, the AND of both bits is
-# the complement of the new fill enable (state IDLE), and their NAND is the enable itself.
-set gate_masters {1 AND2x2_ASAP7_75t_R 0 NAND2x1_ASAP7_75t_R}
+# the complement of the new fill enable (state IDLE), and their NAND is the enable itself. The
+# state flops are weak and far from the scheduler, so the gate stands beside them and drives the
+# long wire.
+set gate_masters {1 AND2x4_ASAP7_75t_R 0 NAND2x2_ASAP7_75t_R}
 foreach polarity {1 0} {
   set loads {}
   foreach cut $cuts {
@@ -206,79 +276,57 @@ foreach polarity {1 0} {
     $pin connect $net
     puts "eco: moved [plain_name [$pin getInst]]/[[$pin getMTerm] getName] from [$enable_net getName] to $name"
   }
-  set pins $loads
-  foreach state_net $state_nets { lappend pins [$state_net getFirstOutput] }
-  place_in_gap $gate {*}[pins_centre $pins]
+  place_in_gap $gate {*}[pins_centre [lmap state_net $state_nets {$state_net getFirstOutput}]]
   lappend added_cells $gate
-  lappend changed_nets $net
+  lappend touched_nets $net
   puts "eco: added $name ([$master getName]) driving [llength $loads] loads from [join [lmap state_net $state_nets {$state_net getName}] { and }]"
 }
 global_connect
+route_changed
+time_routed
+report_changed "routed"
 
-# Return the worst slack, in ps, of the paths through the new gates in every scene.
-proc changed_slack {delay} {
-  global added_cells
-  set pins [lmap cell $added_cells { get_pins [$cell getName]/Y }]
-  set worst 1e9
-  foreach scene [sta::scenes] {
-    foreach path [find_timing_paths -through $pins -path_delay $delay -scene [$scene name] -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {$slack < $worst} { set worst $slack }
+# Repair the changed paths in rounds: a faster implant of the same footprint first, then a buffer
+# beside the far loads for setup, or a delay buffer for hold. Each buffer is routed at once.
+set implants {R L SL}
+for {set round 1} {$round <= 4} {incr round} {
+  set setup [changed_slack max]
+  set hold [changed_slack min]
+  if {$setup >= 0 && $hold >= 0} break
+  set gate [lindex $added_cells 0]
+  set implant [lindex [split [[$gate getMaster] getName] _] end]
+  if {$setup < 0 && $implant ne "SL"} {
+    set faster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _[lindex $implants [expr {[lsearch $implants $implant] + 1}]]]
+    replace_cell [$gate getName] $faster
+    puts "eco: round $round, sized [$gate getName] to $faster"
+  } else {
+    set buffer_master [expr {$setup < 0 ? "BUFx4_ASAP7_75t_R" : $hold_buffer}]
+    set net [[$gate findITerm Y] getNet]
+    set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+    global_route -start_incremental
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] [$gate getName]_buffer$round]
+    set buffered [odb::dbNet_create $block [$gate getName]_buffer$round]
+    $buffered setSigType SIGNAL
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $buffered
     }
-  }
-  return $worst
-}
-
-proc report_changed {label} {
-  puts [format "eco: %s, changed paths setup %.1f ps, hold %.1f ps" $label [changed_slack max] [changed_slack min]]
-}
-
-# Time the changed paths on wires estimated from the placement, and size the new gates to a
-# faster implant of the same footprint while setup fails there.
-estimate_parasitics -placement
-report_changed "estimated wires"
-foreach vt {L SL} {
-  if {[changed_slack max] >= 0} break
-  foreach cell $added_cells {
-    set faster [regsub {_[A-Z]+$} [[$cell getMaster] getName] _$vt]
-    replace_cell [$cell getName] $faster
-    puts "eco: sized [$cell getName] to $faster"
-  }
-  report_changed "after sizing"
-}
-
-# Pad a hold miss with a delay buffer after each new gate, placed in a gap beside it.
-if {[changed_slack min] < 0} {
-  set buffers {}
-  foreach cell $added_cells {
-    set loads {}
-    foreach pin [[[$cell findITerm Y] getNet] getITerms] {
-      if {[$pin isInputSignal]} { lappend loads [get_pins [plain_name [$pin getInst]]/[[$pin getMTerm] getName]] }
+    if {$setup < 0} {
+      place_in_gap $buffer {*}[pins_centre $loads]
+    } else {
+      place_in_gap $buffer {*}[$gate getLocation]
     }
-    insert_buffer -buffer_cell $hold_buffer -load_pins $loads -buffer_name [$cell getName]_hold -net_name [$cell getName]_hold
-    foreach pin [[[$cell findITerm Y] getNet] getITerms] {
-      if {[$pin isInputSignal]} { set buffer [$pin getInst] }
-    }
-    lassign [$cell getLocation] x y
-    place_in_gap $buffer $x $y
-    lappend buffers $buffer
-    lappend changed_nets [[$buffer findITerm Y] getNet]
-    puts "eco: added hold buffer [$buffer getName] after [$cell getName]"
+    global_connect
+    lappend added_cells $buffer
+    lappend touched_nets $net $buffered
+    puts "eco: round $round, added $buffer_master [$buffer getName] ahead of [llength $loads] loads"
+    route_changed
   }
-  lappend added_cells {*}$buffers
-  report_changed "after hold buffers"
+  time_routed
+  report_changed "round $round"
 }
-
-# Drop the wires of every edited net, so that the router draws them again from their pins.
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "eco: global routes renewed for [llength $changed_nets] nets: [join [lmap net $changed_nets {$net getName}] {, }]"
-
-# detailed route, which loads every sound wire and draws the edited nets
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_signal_layer -verbose 1
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.txt]
 if {$antenna_nets} { error "eco: $antenna_nets nets break the antenna rules" }
 
@@ -291,14 +339,15 @@ set before [llength [$block getInsts]]
 filler_placement -prefix ECO1_FILLER_ $fill_cells
 global_connect
 check_placement
-puts "eco: [expr {[llength [$block getInsts]] - $before}] fill cells added, removed [llength $removed_fill]: [join $removed_fill {, }]"
+puts "eco: [expr {[llength [$block getInsts]] - $before}] fill cells added, [llength $removed_fill] removed: [join $removed_fill {, }]"
 puts "eco: [llength $added_cells] logic cells added: [join [lmap cell $added_cells {string cat [$cell getName] { } [[$cell getMaster] getName]}] {, }]"
+puts "eco: [llength [lsort -unique $changed_nets]] nets routed again: [join [lsort -unique [lmap net $changed_nets {$net getName}]] {, }]"
 
 save_stage final
 
-# Time the extracted wires. The step fails if a changed path misses setup or hold.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Report the extracted timing. The step fails if a changed path misses setup or hold.
+time_routed
 report_scenes $reports/eco_wns.txt
 report_checks -through [lmap cell $added_cells { get_pins [$cell getName]/Y }] -path_delay min_max -format full_clock -fields {capacitance slew fanout} > $reports/eco_paths.txt
-report_changed "extracted wires"
+report_changed "final"
 if {[changed_slack max] < 0 || [changed_slack min] < 0} { error "eco: a changed path fails after routing" }

@@ -10,9 +10,11 @@ import route_log  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/rtb")
+parser.add_argument("--stage", default="route", choices=["route", "eco"], help="the stage that routed the design last")
 parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 build = Path(args.build)
+stage = args.stage
 
 # read the open items that the project lists for its own checks
 pending = set()
@@ -50,7 +52,7 @@ def need(path):
 # slack of every mode and corner after routing
 print("route: slack")
 scenes = 0
-for line in need(build / "reports/route_wns.txt").splitlines():
+for line in need(build / f"reports/{stage}_wns.txt").splitlines():
     match = re.match(r"^(\S+)\s+setup wns\s+(-?[\d.]+)\s+tns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+)\s+tns\s+(-?[\d.]+)\s+ps$", line)
     if not match:
         print(f"  FAIL  unparsed line: {line}")
@@ -64,19 +66,20 @@ judge("route_scenes", scenes == 6, f"{scenes} of 6 mode and corner scenes report
 
 # router and antenna violations
 print("route: violations")
-drc = need(build / "reports/route_drc.rpt")
+drc = need(build / f"reports/{stage}_drc.rpt")
 markers = len(re.findall(r"violation type", drc, re.IGNORECASE))
 judge("route_drc", markers == 0 and not drc.strip(), f"{markers} router DRC violations")
-antenna = need(build / "reports/antenna.txt")
+antenna = need(build / ("reports/antenna.txt" if stage == "route" else f"reports/{stage}_antenna.txt"))
 judge("route_antenna", not antenna.strip(), "no antenna violation")
 
 # final overflow of every global route, the first one and the incremental one after repair
 print("route: global routes")
-log = need(build / "logs/route.log")
+log = need(build / f"logs/{stage}.log")
 routes = route_log.global_routes(log)
 kinds = [kind for kind, _ in routes]
-if kinds[:1] != ["first"] or "incremental" not in kinds:
-    print(f"  FAIL  expected a first and an incremental global route, read {kinds or 'none'}")
+expected_first = ["first"] if stage == "route" else []
+if kinds[:len(expected_first)] != expected_first or "incremental" not in kinds:
+    print(f"  FAIL  expected {' and '.join(expected_first + ['incremental'])} global routes, read {kinds or 'none'}")
     failures.append("route_report")
 reports = {"first": "congestion_first.rpt", "incremental": "congestion_repair.rpt"}
 for kind, tracks in routes:

@@ -75,7 +75,8 @@ def main():
     # list the RTL, the macro and cell models and the bench
     with open(args.design) as handle:
         design = json.load(handle)
-    root = os.path.dirname(os.path.abspath(args.design))
+    # paths in a design description count from the project's root
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     files = [os.path.join(root, name) for name in design["files"]]
     models = sorted(glob.glob(os.path.join(root, "macros", "*.sv")))
     if not models:

@@ -265,7 +265,7 @@ foreach polarity {1 0} {
   if {![llength $loads]} continue
   set name [expr {$polarity ? "${gate_name}_n" : $gate_name}]
   set master [[ord::get_db] findMaster [dict get $gate_masters $polarity]]
-  set gate [odb::dbInst_create $block $master $name]
+  set gate [odb::dbInst_create $block $master ${name}_gate]
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
   [$gate findITerm A] connect [lindex $state_nets 0]
@@ -279,7 +279,7 @@ foreach polarity {1 0} {
   place_in_gap $gate {*}[pins_centre [lmap state_net $state_nets {$state_net getFirstOutput}]]
   lappend added_cells $gate
   lappend touched_nets $net
-  puts "eco: added $name ([$master getName]) driving [llength $loads] loads from [join [lmap state_net $state_nets {$state_net getName}] { and }]"
+  puts "eco: added [$gate getName] ([$master getName]) driving [llength $loads] loads from [join [lmap state_net $state_nets {$state_net getName}] { and }]"
 }
 global_connect
 route_changed
@@ -305,7 +305,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
     global_route -start_incremental
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] [$gate getName]_buffer$round]
-    set buffered [odb::dbNet_create $block [$gate getName]_buffer$round]
+    set buffered [odb::dbNet_create $block [$gate getName]_buffered$round]
     $buffered setSigType SIGNAL
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered

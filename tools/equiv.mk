@@ -10,9 +10,9 @@ EQUIV_STAGES ?= $(BUILD)/stages
 
 # slow-corner cells and the SRAM views, as synthesis reads them
 EQUIV_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat [dict get $$corner_libs ss] $$macro_libs]' | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
-EQUIV_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
-EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
-EQUIV_RESETS = $(shell python3 -c 'import json; design = json.load(open("design.json")); print(", ".join(reset["port"] + ": " + ("0" if reset["active"] == "low" else "1") for reset in [design["reset"]] + design.get("more_resets", [])))')
+EQUIV_MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))')
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(clock["port"] for clock in json.load(open("$(DESIGN)"))["clocks"]))')
+EQUIV_RESETS = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN)")); print(", ".join(reset["port"] + ": " + ("0" if reset["active"] == "low" else "1") for reset in [design["reset"]] + design.get("more_resets", [])))')
 
 empty :=
 space := $(empty) $(empty)

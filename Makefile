@@ -251,10 +251,18 @@ $(SIMCHK)/placed.v: $(BUILD)/$(PLACED_STAGE).odb scripts/write_netlist.tcl
 scan-flush: $(SIMCHK)/placed.v
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)
 
-# whole sign-off from a clean build: the layout to GDS, the sign-off command, then the own checks
+# Whole sign-off from a clean build: the base layout and the ECO to GDS, both sign-off runs side
+# by side, then the own checks on both layouts. Each run's verdict ends its log.
 SIGNOFF_OUT ?= build/signoff/rtb
+ECO_SIGNOFF_OUT ?= build/signoff/rtb_eco
+SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: gds picture
-	signoff run signoff/rtb.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  CHECK_FUNCTION=lock bash scripts/check_all.sh || status=1; exit $$status
+signoff: gds picture eco $(ECO_BUILD)/layout.png
+	@mkdir -p build/logs
+	@echo "signoff: signoff/rtb.toml and signoff/rtb_eco.toml, $(SIGNOFF_THREADS) threads each"
+	@signoff run signoff/rtb.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/logs/signoff_rtb.log 2>&1 & base=$$!; \
+	  signoff run signoff/rtb_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/logs/signoff_rtb_eco.log 2>&1 & eco=$$!; \
+	  status=0; wait $$base || status=1; wait $$eco || status=1; \
+	  tail -n 40 build/logs/signoff_rtb.log build/logs/signoff_rtb_eco.log; \
+	  CHECK_FUNCTION=lock CHECK_ECO_FUNCTION=lock CHECK_ECO=full bash scripts/check_all.sh || status=1; exit $$status

@@ -15,14 +15,43 @@ listed() {
     [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
 }
 
+# Start a named step in the background, and judge it later with collect.
+declare -A background_pid background_start
+start_step() {
+    local name="$1"
+    shift
+    echo "== $name (started in the background): $*"
+    "$@" > "build/checks/$name.log" 2>&1 &
+    background_pid[$name]=$!
+    background_start[$name]=$SECONDS
+}
+
+collect() {
+    local name="$1"
+    local status=0
+    wait "${background_pid[$name]}" || status=$?
+    judge "$name" "$status" "${background_start[$name]}" "(background)"
+}
+
 # run one named step, log it, and count the outcome
 step() {
     local name="$1"
     shift
-    local log="build/checks/$name.log"
     local start=$SECONDS
+    local status=0
     echo "== $name: $*"
-    if "$@" > "$log" 2>&1; then
+    "$@" > "build/checks/$name.log" 2>&1 || status=$?
+    judge "$name" "$status" "$start" ""
+}
+
+judge() {
+    local name="$1"
+    local status="$2"
+    local start="$3"
+    local label="$4"
+    local log="build/checks/$name.log"
+    [ -n "$label" ] && echo "== $name $label"
+    if [ "$status" -eq 0 ]; then
         if listed "$name"; then
             failed=$((failed + 1))
             failures+=("$name")
@@ -56,6 +85,10 @@ step xcheck make xcheck
 # design description, bench, mutants and coverage on the RTL
 step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants,coverage}" -j 8 --out build/signoff/check-function
 
+# Design and bench checks of ECO 1 on the patched RTL and bench, beside the base layout
+step eco-sources make eco-sources
+start_step eco-function signoff run signoff/rtb_eco.toml --only "${CHECK_ECO_FUNCTION:-lock,design,bench}" -j 6 --out build/signoff/check-eco-function
+
 # layout at full size as far as the flow goes
 step layout make "${CHECK_LAYOUT_TARGET:-gds}"
 
@@ -81,6 +114,24 @@ step scan make scan-flush
 
 # routed netlist equal to the RTL
 step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
+
+# ECO 1 on the routed design: the ECO stage and its routed design
+step eco-layout make eco
+step eco-route python3 scripts/check_route.py --build build/rtb_eco --stage eco
+collect eco-function
+
+# With CHECK_ECO=full, every own check of the base also runs on the ECO's layout.
+if [ "${CHECK_ECO:-}" = "full" ]; then
+    eco_build=(BUILD=build/rtb_eco)
+    step eco-xcheck make xcheck DESIGN=eco/design.json SIMCHK=build/simchk_eco
+    step eco-supply signoff run signoff/rtb_eco.toml --only grid --out build/signoff/check-eco-supply
+    step eco-clocks make check-clocks "${eco_build[@]}" STAGE=final
+    step eco-floorplan make check-floorplan "${eco_build[@]}" PLACED_STAGE=final CHECK_STAGES=final
+    step eco-slvt make check-slvt "${eco_build[@]}" PLACED_STAGE=final
+    step eco-views make views views-check "${eco_build[@]}"
+    step eco-scan make scan-flush "${eco_build[@]}" PLACED_STAGE=final SIMCHK=build/simchk_eco
+    step eco-equiv make equiv "${eco_build[@]}" DESIGN=eco/design.json EQUIV_DIR=build/equiv_eco EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
+fi
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -35,11 +35,12 @@ picture: $(BUILD)/layout.png
 grid-picture: $(BUILD)/power_grid.png
 
 # Each stage runs again only when the content of its inputs changes. A stamp holds their
-# checksums and the tool versions, and is rewritten only when those differ.
+# checksums and the tool versions, and is rewritten only when those differ. Checks that run side
+# by side may write a stamp at once, so each writes its own temporary file.
 define stamp
 	@mkdir -p $(@D) $(BUILD)/logs
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # The stages of the base layout. A build folder of the ECO takes its layout from the ECO stage.

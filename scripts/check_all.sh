@@ -79,18 +79,22 @@ step tools make tools-present
 # reference model
 step model python3 -m unittest discover -s model
 
+# Design and bench checks of ECO 1 on the patched RTL and bench, beside the base's checks
+step eco-sources make eco-sources
+start_step eco-function signoff run signoff/rtb_eco.toml --only "${CHECK_ECO_FUNCTION:-lock,design,bench}" -j 6 --out build/signoff/check-eco-function
+
 # control outputs known after reset, four states
 step xcheck make xcheck
 
 # design description, bench, mutants and coverage on the RTL
 step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants,coverage}" -j 8 --out build/signoff/check-function
 
-# Design and bench checks of ECO 1 on the patched RTL and bench, beside the base layout
-step eco-sources make eco-sources
-start_step eco-function signoff run signoff/rtb_eco.toml --only "${CHECK_ECO_FUNCTION:-lock,design,bench}" -j 6 --out build/signoff/check-eco-function
-
 # layout at full size as far as the flow goes
 step layout make "${CHECK_LAYOUT_TARGET:-gds}"
+
+# The hand-off views and the ECO stage start from the routed design beside the checks below.
+start_step views make views views-check
+start_step eco-layout make eco THREADS=4
 
 # constraints and taps on the placed design
 step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
@@ -106,17 +110,17 @@ step clocks make check-clocks STAGE=final
 step floorplan make check-floorplan
 step slvt make check-slvt
 
-# hand-off views written from the routed design and read back
-step views make views views-check
-
 # shift through every scan chain of the placed netlist
 step scan make scan-flush
 
 # routed netlist equal to the RTL
 step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 
+# hand-off views written from the routed design and read back
+collect views
+
 # ECO 1 on the routed design: the ECO stage and its routed design
-step eco-layout make eco
+collect eco-layout
 step eco-route python3 scripts/check_route.py --build build/rtb_eco --stage eco
 collect eco-function
 

@@ -225,6 +225,7 @@ proc report_changed {label} {
 # and every other wire is loaded as it stands.
 proc route_changed {} {
   global changed_nets touched_nets reports signal_layers top_signal_layer
+  set touched_nets [lsort -unique $touched_nets]
   foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -247,7 +248,7 @@ proc time_routed {} {
 # Keep the global routes of the released layout, and reroute only the nets edited below.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-set touched_nets [list $enable_net {*}$state_nets]
+set touched_nets $state_nets
 set changed_nets {}
 set added_cells {}
 set removed_fill {}
@@ -272,9 +273,11 @@ foreach polarity {1 0} {
   [$gate findITerm B] connect [lindex $state_nets 1]
   [$gate findITerm Y] connect $net
   foreach pin $loads {
+    set old_net [$pin getNet]
     $pin disconnect
     $pin connect $net
-    puts "eco: moved [plain_name [$pin getInst]]/[[$pin getMTerm] getName] from [$enable_net getName] to $name"
+    lappend touched_nets $old_net
+    puts "eco: moved [plain_name [$pin getInst]]/[[$pin getMTerm] getName] from [$old_net getName] to $name"
   }
   place_in_gap $gate {*}[pins_centre [lmap state_net $state_nets {$state_net getFirstOutput}]]
   lappend added_cells $gate

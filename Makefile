@@ -224,6 +224,13 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/merge_gds.py
 $(ECO_BUILD)/layout.png: $(ECO_BUILD)/final.odb scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(ECO_BUILD)/final.def $@
 
+# Picture of the ECO's cells and rerouted nets, found by comparing the two routed DEFs as they stand
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_change.png
+
+$(ECO_BUILD)/eco_change.png: $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def scripts/eco_picture.py scripts/layout_picture.py
+	python3 scripts/eco_picture.py $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def $@
+
 eco: eco-synth $(ECO_BUILD)/final.gds
 
 FORCE:

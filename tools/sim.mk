@@ -12,6 +12,10 @@ BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESI
 # one word per run, with commas for spaces, as design.json lists them
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 
+# runs of a second bench of the same top, as +test=NAME words
+BENCH_EXTRA_RUNS ?=
+BENCH_RUNS += $(BENCH_EXTRA_RUNS)
+
 .PHONY: bench-4state $(BENCH_DIR)/bench.f
 
 # the design, the macro and cell models, then the bench

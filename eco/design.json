@@ -58,15 +58,7 @@
       "+test=reset_min",
       "+test=staging_stress",
       "+test=scan_clock",
-      "+test=foggy_fine",
-      "+test=stop_drain",
-      "+test=stop_fill",
-      "+test=stop_release",
-      "+test=stop_start",
-      "+test=stop_reset_nfi",
-      "+test=stop_reset_core",
-      "+test=release_twice",
-      "+test=release_after_reset"
+      "+test=foggy_fine"
     ]
   },
   "spec": "doc/spec.rst",

@@ -166,13 +166,15 @@ check [expr {![dict exists $sides south]}] "no pin on the south edge"
 # signal wires stay on M1-M7; M8 and M9 carry only supplies
 puts "layers"
 set high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[scan [[$shape getTechLayer] getName] M%d number] == 1 && $number > 7} { incr high }
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_POINT || $step == $odb::dbWireDecoder_POINT_EXT} continue
+    if {[scan [[$decoder getLayer] getName] M%d number] == 1 && $number > 7} { incr high }
   }
 }
 check [expr {$high == 0}] "no signal wire above M7 ($high found)"

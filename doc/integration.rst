@@ -197,7 +197,11 @@ port registers, except the AXI budgets, which count from ``axi_aclk``. In mode s
 root runs from ``scan_clk``, and every port has 40% of its period.
 
 ``make views`` writes the hand-off views of the routed block into ``build/rtb/views/``. It
-reads the routed database and needs no layout stage to run again.
+reads the routed database and needs no layout stage to run again. The views of release 1.1
+come from the layout of ECO 1: ``make views BUILD=build/rtb_eco`` writes them into
+``build/rtb_eco/views/`` with the same names, after ``make eco`` has built that layout. The
+ECO adds one gate and changes no port, pin or clock, so the LEF abstract and the constraints of
+1.1 equal those of 1.0, and only the netlist, the SPEF, the GDS and the timing models differ.
 
 =========================== ============================================== =======================================
 File                        Contents                                       Written by

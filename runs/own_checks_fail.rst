@@ -201,3 +201,28 @@ left as it is.
 
 The fault in the scan netlist with a tied SI is found when the chains are traced, before the
 simulation starts. The tied SE passes the trace and is found only by the shift itself.
+
+Checks added for ECO 1
+----------------------
+
+Two checks were added or changed with ECO 1 and were seen to fail once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - ``check-floorplan`` on a routed design
+     - the ECO's ``final.def`` with the first ``NEW M7`` of a signal net's routing changed to
+       ``NEW M8``, read by ``scripts/check_floorplan.tcl`` (exit 1)
+     - ``FAIL  no signal wire above M7 (1 found)``
+   * - ECO stage, final timing of the changed paths
+     - the first version of ``flow/eco.tcl``, which put the new gate at the centre of all its
+       pins, 42 um from the run-state flop ``run_state[1]``
+     - ``eco: extracted wires, changed paths setup -10.5 ps, hold 167.2 ps`` and ``Error: eco.tcl,
+       333 eco: a changed path fails after routing``
+
+The first is the wire layer check, which read no routed wires before: a placed DEF has none.
+The second is the check at the end of the ECO stage. Its run is described in run r14.

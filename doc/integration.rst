@@ -201,7 +201,8 @@ reads the routed database and needs no layout stage to run again. The views of r
 come from the layout of ECO 1: ``make views BUILD=build/rtb_eco`` writes them into
 ``build/rtb_eco/views/`` with the same names, after ``make eco`` has built that layout. The
 ECO adds one gate and changes no port, pin or clock, so the LEF abstract and the constraints of
-1.1 equal those of 1.0, and only the netlist, the SPEF, the GDS and the timing models differ.
+1.1 are byte for byte those of 1.0 (compared in run r14), and only the netlist, the SPEF, the GDS
+and the timing models differ.
 
 =========================== ============================================== =======================================
 File                        Contents                                       Written by

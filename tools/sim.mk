@@ -9,8 +9,9 @@ BENCH_START ?=
 BENCH_START_OPTIONS := $(if $(filter random,$(BENCH_START)),--two-state=random:$(BENCH_SEED) --two-state-module rtb)
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
-# one word per run, with commas for spaces, as design.json lists them
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", ",") for entry in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+# One word per run, as design.json lists them, with a tilde for each space. A
+# comma cannot stand for a space, because +test takes a comma-separated list.
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", "~") for entry in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 
 # runs of a second bench of the same top, as +test=NAME words
 BENCH_EXTRA_RUNS ?=
@@ -29,8 +30,8 @@ $(BENCH_DIR)/bench.f:
 bench-4state: $(BENCH_DIR)/bench.f
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
-	  plusargs=$$(echo $$run | tr ',' ' '); \
-	  name=$$(echo $$run | tr -d '+' | tr '=' '_' | tr ',' '_'); \
+	  plusargs=$$(echo $$run | tr '~' ' '); \
+	  name=$$(echo $$run | tr -d '+' | tr '=,~' '___'); \
 	  $(SIMULATE) rtb_tb $< --seed $(BENCH_SEED) $(BENCH_START_OPTIONS) \
 	    $$plusargs +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  if [ "$$(tail -1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then \

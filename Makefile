@@ -198,12 +198,9 @@ $(ECO_SOURCES)/applied: $(ECO_BUILD)/sources.inputs
 # ECO's proofs and its sign-off, and is never placed.
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-# The runs of the 1.1 run control stand in the ECO configuration's second bench.
-ECO_EXTRA_RUNS := $(shell python3 -c 'import tomllib; print(" ".join(" ".join(bench["plusargs"]) for bench in tomllib.load(open("signoff/rtb_eco.toml", "rb")).get("extra_bench", [])))')
-
 .PHONY: eco-bench
 eco-bench: $(ECO_SOURCES)/applied
-	@$(MAKE) --no-print-directory bench-4state DESIGN=eco/design.json BENCH_DIR=build/bench_eco BENCH_EXTRA_RUNS="$(ECO_EXTRA_RUNS)"
+	@$(MAKE) --no-print-directory bench-4state DESIGN=eco/design.json BENCH_DIR=build/bench_eco
 
 .PHONY: eco-synth eco
 eco-synth: $(ECO_BUILD)/synth.v

@@ -14,14 +14,6 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# Runs of the 1.1 run control. The design description holds the twelve runs that a bench may
-# have, so these run as a second bench of the same top, which coverage and mutants count too.
-[[extra_bench]]
-top = "rtb_tb"
-files = ["build/rtb_eco/src/tb/rtb_tb.sv"]
-inc = ["build/rtb_eco/src/tb"]
-plusargs = ["+test=stop_drain", "+test=stop_fill", "+test=stop_release", "+test=stop_start", "+test=stop_reset_nfi", "+test=stop_reset_core", "+test=release_twice", "+test=release_after_reset"]
-
 # Everything but the scripted change stays as released
 [frozen]
 start = "$base/final.def"

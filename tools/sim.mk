@@ -13,9 +13,6 @@ BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESI
 # comma cannot stand for a space, because +test takes a comma-separated list.
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(entry.replace(" ", "~") for entry in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 
-# runs of a second bench of the same top, as +test=NAME words
-BENCH_EXTRA_RUNS ?=
-BENCH_RUNS += $(BENCH_EXTRA_RUNS)
 
 .PHONY: bench-4state $(BENCH_DIR)/bench.f
 

@@ -208,7 +208,8 @@ the patch touches, and by working the cases below through the run-control rules
 and the reference model. It found no fault in the patch. The rows below are the
 hazards that the new behaviour exposes, and each is closed by a rule in the
 interface (section Run control) and the integration notes. No requirement was
-eased.
+eased. The names in the last column are scenarios of the bench, which run in the
+twelve bench runs (for example ``stop_drain`` in ``+test=mode_switch,stop_drain``).
 
 .. list-table::
    :header-rows: 1

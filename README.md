@@ -16,12 +16,45 @@ The picture is drawn from the routed DEF by `make picture` (scripts/layout_pictu
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The design is released as 1.0 at commit 8874959 (section Release 1.0). A whole run of the
-sign-off command in all three modes at SS and FF, started by `make signoff` in a clean checkout
-of that commit, gave SIGNOFF PASS, as did `signoff run signoff/rtb.toml --release` on the same
-build, and the project's own checks passed on the same layout (run r12). `signoff/pending`
-lists no open item.
+The design is released as 1.1 at commit 61c9e46 (section Release 1.1), which is release 1.0
+with ECO 1: after STOP the block now delivers every held page of a released group and enters
+IDLE by itself. @STATUS@
 
+## Release 1.1
+
+Release 1.1 changes the run control (doc/interface.rst, section Run control). Under 1.0 a STOP
+with pages held left the block STOPPED with no fill until a second START. From 1.1 the block
+takes no new page header after STOP but keeps filling and delivering every held page of a
+complete, released group, in the same earliest-deadline order, and enters IDLE once no page is
+held. The change is an ECO on the released database. The RTL, bench and layout scripts of 1.0
+stay as they were, so `make` still rebuilds the 1.0 layout, and:
+
+* `eco/` holds the RTL patch (the scheduler's fill enable is the run state being other than
+  IDLE) and the bench patch (eight new scenarios in the twelve bench runs), which
+  `make eco-sources` applies to copies under `build/rtb_eco/src/` (run r13).
+* `make eco` synthesizes the patched RTL as the reference netlist, and `flow/eco.tcl` makes the
+  netlist change on a copy of the 1.0 routed database. It finds the registers by their RTL
+  names, moves two gate inputs from the RUNNING flag to one new NAND2x2 of the run-state bits,
+  places it in a gap beside those flops, routes the changed nets, checks the changed paths on
+  extracted wires, fills, and writes `build/rtb_eco/` (run r14).
+* `signoff/rtb_eco.toml` judges the ECO with the locked limits, the modes, constraints,
+  crossings and macros of the base (`signoff/rtb_common.toml`), a `[frozen]` table that keeps
+  ports, pins, pin order, outline, placement and clock tree of 1.0, and goals on the size of
+  the change.
+
+![ECO 1 on the routed layout: the new gate beside the run-state flops and the rerouted nets](doc/eco_change.png)
+
+The picture is drawn by `make eco-picture` (scripts/eco_picture.py) from the two routed DEFs.
+
+| ECO 1 | 1.0 to 1.1 |
+|---|---|
+| Cells added | 1 logic cell (NAND2x2), 2 fill cells in the rest of its gap |
+| Cells removed, resized, moved | 1 decap cell (DECAPx10), none, none |
+| Nets routed again | 4 changed nets and 4 neighbours that the router moved |
+
+@RELEASE11@
+
+## Release 1.0
 ## Release 1.0
 
 Release 1.0 is commit 8874959. Run r12 signed it off from a clean checkout with `build/` linked
@@ -99,17 +132,21 @@ SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 | Command | What it does |
 |---|---|
 | `make check` | every check that continuous integration runs (`.ci/run` calls it) |
-| `make signoff` | the layout to GDS, the whole sign-off run, then the project's own checks |
+| `make signoff` | the 1.0 layout and ECO 1 to GDS, both sign-off runs side by side, then the project's own checks on both layouts |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stages, each redone when the content of its inputs changes |
 | `make picture`, `make grid-picture` | the layout picture by unit and the power grid picture, from the routed DEF |
 | `make views` | hand-off views of the routed block in `build/rtb/views/`: GDS, LEF, netlist, SDC of each mode, SPEF for SS and FF, and a Liberty model for each mode at SS and FF (doc/integration.rst, section Timing views and constraints) |
 | `make views-check` | reads every view back: the netlist with each SPEF timed flat, and the LEF with each model in a wrapper, in each mode at SS and FF |
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
 | `make xcheck`, `make scan-flush`, `make equiv` | four-state reset check, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
+| `make eco` | ECO 1 on the 1.0 routed database: the patched sources, their synthesis, the ECO stage and its GDS in `build/rtb_eco/` |
+| `make eco-bench`, `make eco-picture` | the bench runs on the patched RTL and bench, and the picture of the ECO's change |
+| `make views`, `check-clocks`, `check-floorplan`, ... `BUILD=build/rtb_eco` | the views and own checks on the ECO layout, as `scripts/check_all.sh` runs them with `CHECK_ECO=full` |
 | `python3 -m unittest discover -s model` | the reference model's own tests |
 
-The project needs the installed sign-off command `signoff`, which judges the design with
-`signoff/rtb.toml` and the locked limits in `signoff/rtb.limits.toml`. Synthesis, placement
+The project needs the installed sign-off command `signoff`, which judges the 1.0 layout with
+`signoff/rtb.toml`, ECO 1 with `signoff/rtb_eco.toml`, and both with the locked limits in
+`signoff/rtb.limits.toml`. Synthesis, placement
 and routing, simulation and equivalence use the tools listed with their versions in
 `tools/README.rst`, and the open tools Verilator, OpenROAD and KLayout do the rest. Documents
 are in `doc/`: the specification, the interface, the review table and the integration notes.
@@ -138,10 +175,17 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   global routes end with no overflow only with soft placement blockages in the channels between
   the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
   staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
-* A release beat still in the input FIFO is flushed by an nfi reset. The integration notes
-  therefore tell the sequencer to send again the release of every released group not yet read
-  out, and state from the RTL that a second release of a group has no effect. The interface
-  does not state it, and no bench run sends a release twice.
+* A release that arrives after its group has been freed counts as the release of the next
+  wordline in that slot (review row C8). This is unchanged from 1.0. The integration notes tell
+  the sequencer to resend releases after an nfi reset only for groups still held, and no bench
+  run sends a release to a freed group.
+* The bench runs take 100 s together in the sign-off's build, against the 40 s it asks for,
+  because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
+  A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
+* The ECO stage's repair rounds (a faster implant, then a buffer for setup or hold) were not
+  needed on ECO 1 and have not been exercised. The base's `flow/route.tcl` times estimated
+  wires in its `route_wns.txt`, since its extraction never reaches the timer. It is a frozen
+  script of 1.0. The ECO stage reads its extraction back as SPEF.
 * The own clock check after the tree (`make check-clocks` at its default `STAGE=cts`, which
   neither CI nor `make signoff` runs) fails in mode low at SS with a mux chain of 85.0 ps against
   its 85 ps limit, on the placement estimate of the wires. The routed layout has 81.2 ps there.

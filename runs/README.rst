@@ -114,3 +114,19 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0, 0 after repair
      - 0
      - 25,815 um2, 68.4%
+   * - `r13 <r13_fill_after_stop.rst>`_
+     - 1.1 run control, RTL and bench patches, bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as run 10
+   * - `r14 <r14_eco_layout.rst>`_
+     - ECO 1 on the 1.0 routed database, routed
+     - +10.8 ps (router, extracted)
+     - 0
+     - +7.8 ps (router, extracted)
+     - 0 (incremental route)
+     - 0
+     - 25,815 um2 and one NAND2x2

@@ -77,3 +77,89 @@ the placement estimate: the extraction had not reached the timer. The stage now 
 extracted parasitics as SPEF and reads them back before it judges the changed paths. The
 base's ``flow/route.tcl`` has the same gap, so its ``route_wns.txt`` times estimated wires. It
 is a layout script of the frozen release and stays as it is.
+
+Sign-off of the ECO
+-------------------
+
+The ECO was judged by a whole run of its own configuration, which also wrote its figures into
+``runs/signoff.csv``. The run started at 01:07 UTC on 2026-12-24 on the build of commit
+4b02105, with the same sources, layout and scripts as commit ba46aee, which adds the record:
+
+.. code-block:: sh
+
+   signoff run signoff/rtb_eco.toml --record -j 12 --out build/signoff/rtb_eco   # 01:07 to 03:43 UTC
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 720 s
+   PASS  equiv        6 of 6 items passed, 476 s
+   PASS  slack        66 of 66 items passed, 877 s
+   PASS  drc          3 of 3 items passed, 5034 s
+   PASS  mutants      2 of 2 items passed, 5829 s
+   PASS  gatesim      24 of 24 items passed, 7226 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rtb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check kept ports, pins, pin order, outline, placement and clock tree with no
+change, and gave ``cells_added`` 1, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0
+and ``nets_rerouted`` 8. It counts the logic cell only, not the fill cells. The goals of the
+ECO's plan (at most 4 cells added, none moved, at most 10 nets rerouted) were set before the
+first run and are met. ``equiv`` and ``rtl`` prove the routed netlist against the patched
+RTL's synthesis and against the patched RTL.
+
+The own checks ran on the ECO layout with the targets of the base, and all passed
+(``scripts/check_all.sh`` with ``CHECK_ECO=full`` runs the same commands):
+
+================================= =========================================================================
+Check                             Result on the ECO layout
+================================= =========================================================================
+``make check-clocks``             core_clk insertion 337.3 ps at SS (mux chain 80.0, tree 257.3), skew
+                                  39.5 ps; nfi_clk 321.6 ps and 11.6 ps; the same as 1.0
+``make check-floorplan``          every floorplan, pin, keep-out, chain and layer target, on the routed DEF
+``make check-slvt``               2.7% SLVT (2,723 of 99,658 cells, fill cells counted)
+``scripts/check_route.py``        no negative slack in six scenes, 0 router violations, 0 overflow
+``make scan-flush``               8 chains, 24,064 flops
+``make xcheck``                   modes full and low, 0 errors, on the patched RTL
+``make equiv``                    routed netlist against the patched synthesis (15 s), that against the
+                                  patched RTL (52 s)
+``make views views-check``        every 1.1 view written and read back; LEF and SDCs equal to those of 1.0
+================================= =========================================================================
+
+Before and after
+----------------
+
+Sign-off figures of release 1.0 (runs r10 and r12) against those of ECO 1 (this run):
+
+============================== ================================ ================================
+Figure                         1.0                              1.1 (ECO 1)
+============================== ================================ ================================
+Setup, SS, full / low / shift  +23.6 / +127.4 / +354.7 ps       +23.6 / +127.4 / +355.4 ps
+Hold, FF, every mode           +7.2 ps                          +7.2 ps
+Hold, SS, full / shift         +33.1 / +28.4 ps                 +33.1 / +28.4 ps
+Static IR drop, VDD / VSS      1.69% / 1.49%                    1.69% / 1.49%
+Power on the workload, TT      176.1 mW                         176.1 mW
+Die                            280.53 x 140.94 um, 39,538 um2   the same
+Cells (sign-off ``size``)      76,372                           76,412
+Cells placed                   as 1.0                           one logic cell and two fill cells
+                                                                more, one decap cell less
+Throughput, spill / fill       2.903 / 2.903                    2.903 / 2.903
+============================== ================================ ================================
+
+The sign-off's cell count is that of ``files.synth``, which for the ECO is the synthesis of
+the patched RTL (76,770 cells with buffers, against 76,390), not the routed netlist. The worst
+setup path in mode full is the same compression-lane path as in 1.0, and the changed paths are
+not among the worst of any mode.
+
+What failed or went unchecked
+-----------------------------
+
+* The first ECO placement failed its own timing check (above).
+* The first whole run judged a design description with twenty runs and failed its ``design``
+  check (run r13). It was stopped, and the run above followed the fold of the runs.
+* The release runs of 1.1 (``make signoff`` from a clean checkout of the release commit, then
+  ``signoff run signoff/rtb_eco.toml --release``) were started at commit ba46aee and stopped
+  before their end, because a whole run takes over two and a half hours here and the session
+  ended first. No release verdict of 1.1 exists yet.
+* The ECO stage's repair rounds were not exercised, and its routing moved four neighbouring
+  nets, which the goal on ``nets_rerouted`` allows.

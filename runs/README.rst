@@ -123,10 +123,10 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - not run
      - as run 10
    * - `r14 <r14_eco_layout.rst>`_
-     - ECO 1 on the 1.0 routed database, routed
-     - +10.8 ps (router, extracted)
+     - ECO 1 on the 1.0 routed database, whole sign-off with --record, SIGNOFF PASS
+     - +23.6 ps (sign-off), +10.8 ps (router, extracted)
      - 0
-     - +7.8 ps (router, extracted)
+     - +7.2 ps (sign-off, every mode)
      - 0 (incremental route)
      - 0
      - 25,815 um2 and one NAND2x2

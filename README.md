@@ -16,13 +16,18 @@ The picture is drawn from the routed DEF by `make picture` (scripts/layout_pictu
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The design is released as 1.1 at commit 61c9e46 (section Release 1.1), which is release 1.0
-with ECO 1: after STOP the block now delivers every held page of a released group and enters
-IDLE by itself. @STATUS@
+The design is released as 1.0 at commit 8874959 (section Release 1.0), signed off in all three
+modes at SS and FF by `make signoff` and `signoff run signoff/rtb.toml --release` (run r12).
+ECO 1 on that release (section ECO 1 for release 1.1) makes the block deliver every held page
+of a released group after STOP and enter IDLE by itself. Its whole sign-off run with `--record`
+gave SIGNOFF PASS in all three modes at SS and FF, and every own check passes on its layout
+(run r14). Release 1.1 is not yet declared: its release runs, `make signoff` from a clean
+checkout and `signoff run signoff/rtb_eco.toml --release`, have not been run to their end.
+`signoff/pending` lists no open item.
 
-## Release 1.1
+## ECO 1 for release 1.1
 
-Release 1.1 changes the run control (doc/interface.rst, section Run control). Under 1.0 a STOP
+ECO 1 changes the run control (doc/interface.rst, section Run control). Under 1.0 a STOP
 with pages held left the block STOPPED with no fill until a second START. From 1.1 the block
 takes no new page header after STOP but keeps filling and delivering every held page of a
 complete, released group, in the same earliest-deadline order, and enters IDLE once no page is
@@ -52,7 +57,19 @@ The picture is drawn by `make eco-picture` (scripts/eco_picture.py) from the two
 | Cells removed, resized, moved | 1 decap cell (DECAPx10), none, none |
 | Nets routed again | 4 changed nets and 4 neighbours that the router moved |
 
-@RELEASE11@
+ECO 1 was judged by `signoff run signoff/rtb_eco.toml --record` on the build of commit 4b02105
+(run r14, SIGNOFF PASS rtb_eco, 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record), and its figures stand in `runs/signoff.csv` from commit ba46aee. Its sign-off
+figures equal those of 1.0 in the targets table below, except the setup slack in mode shift
+(+355.4 ps for +354.7 ps) and the sign-off's cell count (76,412, from the synthesis of the
+patched RTL). The frozen check found no change to ports, pins, pin order, outline, placement or
+clock tree, and the goals of the ECO's plan are met (1 cell added of at most 4, none moved, 8
+nets rerouted of at most 10).
+
+To release 1.1, a clean checkout of the release commit must give SIGNOFF PASS with both
+`make signoff` (which builds the base and the ECO and runs both sign-offs and the own checks on
+both layouts) and `signoff run signoff/rtb_eco.toml --release`. Those runs take over two and a
+half hours here and have not yet been run to their end.
 
 ## Release 1.0
 ## Release 1.0
@@ -121,7 +138,8 @@ die area is the goal to add to the limits as `die_area_um2`.
 | Clock-domain crossings | every crossing listed | pass, 17 of 17 | sign-off `crossings` |
 | Scan | every chain shifts | 8 chains, 24,064 flops flushed | `make scan-flush` |
 
-Sign-off figures come from run r10 (`make signoff SIGNOFF_ARGS=--record THREADS=8` in a clean
+The figures hold for 1.0 and, where run r14 gave the same value, for ECO 1 (section ECO 1 for
+release 1.1). Sign-off figures come from run r10 (`make signoff SIGNOFF_ARGS=--record THREADS=8` in a clean
 checkout of commit 35090e5) and equal those of the release run r12 (commit 8874959) on the same
 layout. Own-script figures come from the `make check` steps of run r12. The
 bench figures are the sign-off bench's on the RTL. Every timing and power figure rests on the

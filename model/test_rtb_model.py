@@ -794,6 +794,19 @@ def spill_through(control, group, deadline, release=True):
         control.send_release(group)
 
 
+def partly_filled(release=True):
+    """Group 12 filling, with pages 0 to 5 pushed and 0 to 4 read, and group 30 behind it."""
+    control = started()
+    spill_through(control, 12, 0x010)
+    spill_through(control, 30, 0x020, release=release)
+    items = [control.next_fill() for _ in range(7)]
+    for item in items[:6]:
+        control.page_pushed(item.page)
+    for item in items[:5]:
+        control.page_read(item.page)
+    return control, items
+
+
 def drain(control):
     """Fill and read every page that the block fills, then let both paths rest."""
     order = []
@@ -855,14 +868,7 @@ class RunControlRules(unittest.TestCase):
         self.assertEqual(control.scheduler.delivered, 32)
 
     def test_stop_in_middle_of_fill(self):
-        control = started()
-        spill_through(control, 12, 0x010)
-        spill_through(control, 30, 0x020)
-        items = [control.next_fill() for _ in range(7)]
-        for item in items[:6]:
-            control.page_pushed(item.page)
-        for item in items[:5]:
-            control.page_read(item.page)
+        control, items = partly_filled()
 
         # page 5 is part way out at wp_out and page 6 is being filled
         control.command(stop=True)
@@ -985,14 +991,7 @@ class RunControlRules(unittest.TestCase):
 
     def test_nfi_reset_during_drain(self):
         print("model: nfi reset during a drain", flush=True)
-        control = started()
-        spill_through(control, 12, 0x010)
-        spill_through(control, 30, 0x020, release=False)
-        items = [control.next_fill() for _ in range(7)]
-        for item in items[:6]:
-            control.page_pushed(item.page)
-        for item in items[:5]:
-            control.page_read(item.page)
+        control, items = partly_filled(release=False)
         control.command(stop=True)
 
         # The release of group 30 is still in the input FIFO and is flushed.

@@ -200,6 +200,9 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
 * The bench runs take 100 s together in the sign-off's build, against the 40 s it asks for,
   because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
+* The project checks of `make check` took 47 minutes in a clean clone of commit ba46aee with
+  nothing else running (18 passed, 0 failed), over their 30-minute aim. The ECO's bench checks
+  run beside the base's function and layout steps, which then take 13 minutes each.
 * The ECO stage's repair rounds (a faster implant, then a buffer for setup or hold) were not
   needed on ECO 1 and have not been exercised. The base's `flow/route.tcl` times estimated
   wires in its `route_wns.txt`, since its extraction never reaches the timer. It is a frozen

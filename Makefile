@@ -112,20 +112,34 @@ views: $(VIEW_FILES)
 	done
 
 # Read the views back as an integrator would, one corner and mode a session: the routed netlist
-# with the SPEF first, then the abstract and the timing model in a wrapper of the block.
+# with the SPEF first, then the abstract and the timing model in a wrapper of the block. The six
+# corner and mode pairs run VIEW_JOBS at a time, after the views are written VIEW_JOBS at a time.
 VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)-$(mode)))
+VIEW_CHECK_TARGETS := $(addprefix views-check-,$(VIEW_CHECKS))
+VIEW_JOBS ?= 3
 
-.PHONY: views-check
+.PHONY: views-check $(VIEW_CHECK_TARGETS)
 views-check:
 	@mkdir -p $(BUILD)/logs
-	@failed=0; for run in $(VIEW_CHECKS); do \
+	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) views
+	@status=0; $(MAKE) --no-print-directory -k -j $(VIEW_JOBS) $(VIEW_CHECK_TARGETS) || status=1; \
+	for run in $(VIEW_CHECKS); do \
 	  for read in netlist model; do \
 	    log=$(BUILD)/logs/views_check_$${read}_$$run.log; \
-	    VIEW_READ=$$read VIEW_CORNER=$${run%-*} VIEW_MODE=$${run#*-} openroad -exit -no_init flow/read_views.tcl > $$log 2>&1 || failed=1; \
-	    grep -h "^views-check" $$log || { echo "views-check: no result, see $$log"; failed=1; }; \
+	    grep -h "^views-check" $$log 2>/dev/null || { echo "views-check: no result, see $$log"; status=1; }; \
 	  done; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "views-check: every view read"; else echo "views-check: FAILED"; fi; exit $$failed
+	if [ $$status -eq 0 ]; then echo "views-check: every view read"; else echo "views-check: FAILED"; fi; exit $$status
+
+# One corner and mode: the netlist read writes the flat reference that the model read compares with.
+$(VIEW_CHECK_TARGETS): views-check-%:
+	@rm -f $(BUILD)/views_check/flat_$(lastword $(subst -, ,$*))_$(firstword $(subst -, ,$*)).tcl
+	@status=0; for read in netlist model; do \
+	  log=$(BUILD)/logs/views_check_$${read}_$*.log; \
+	  VIEW_READ=$$read VIEW_CORNER=$(firstword $(subst -, ,$*)) VIEW_MODE=$(lastword $(subst -, ,$*)) THREADS=2 \
+	    openroad -exit -no_init flow/read_views.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^views-check" $$log || status=1; \
+	done; exit $$status
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)

@@ -72,7 +72,6 @@ both layouts) and `signoff run signoff/rtb_eco.toml --release`. Those runs take 
 half hours here and have not yet been run to their end.
 
 ## Release 1.0
-## Release 1.0
 
 Release 1.0 is commit 8874959. Run r12 signed it off from a clean checkout with `build/` linked
 to an empty folder:

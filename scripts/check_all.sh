@@ -86,18 +86,17 @@ start_step eco-function signoff run signoff/rtb_eco.toml --only "${CHECK_ECO_FUN
 # control outputs known after reset, four states
 step xcheck make xcheck
 
-# design description, bench, mutants and coverage on the RTL
-step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants,coverage}" -j 8 --out build/signoff/check-function
+# design description, bench, mutants and coverage on the RTL, beside the layout
+start_step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants,coverage}" -j 6 --out build/signoff/check-function
 
 # layout at full size as far as the flow goes
 step layout make "${CHECK_LAYOUT_TARGET:-gds}"
 
-# The hand-off views and the ECO stage start from the routed design beside the checks below.
-start_step views make views views-check
+# The hand-off views, the ECO stage and the constraint checks start from the layout beside the
+# checks below.
+start_step views make views-check
 start_step eco-layout make eco THREADS=4
-
-# constraints and taps on the placed design
-step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
+start_step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
 
 # supply pins and nets of the routed design
 step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
@@ -116,7 +115,10 @@ step scan make scan-flush
 # routed netlist equal to the RTL
 step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 
-# hand-off views written from the routed design and read back
+# design and function of the base, constraints and taps on the placed design, and the hand-off
+# views written from the routed design and read back
+collect function
+collect early
 collect views
 
 # ECO 1 on the routed design: the ECO stage and its routed design
@@ -132,7 +134,7 @@ if [ "${CHECK_ECO:-}" = "full" ]; then
     step eco-clocks make check-clocks "${eco_build[@]}" STAGE=final
     step eco-floorplan make check-floorplan "${eco_build[@]}" PLACED_STAGE=final CHECK_STAGES=final
     step eco-slvt make check-slvt "${eco_build[@]}" PLACED_STAGE=final
-    step eco-views make views views-check "${eco_build[@]}"
+    step eco-views make views-check "${eco_build[@]}"
     step eco-scan make scan-flush "${eco_build[@]}" PLACED_STAGE=final SIMCHK=build/simchk_eco
     step eco-equiv make equiv "${eco_build[@]}" DESIGN=eco/design.json EQUIV_DIR=build/equiv_eco EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 fi

@@ -289,46 +289,105 @@ route_changed
 time_routed
 report_changed "routed"
 
-# Repair the changed paths in rounds: a faster implant of the same footprint first, then a buffer
-# beside the far loads for setup, or a delay buffer for hold. Each buffer is routed at once.
+# Repair the changed paths in rounds. A setup miss takes a faster implant of the gate's footprint
+# first, then a repeater halfway between the driver and the loads; a hold miss takes a delay
+# buffer beside the loads, in series with any buffer before it. Each buffer is routed at once. A
+# round that does not improve the slack it repairs, or that brings the other under its target,
+# is undone, and the rounds end there. The changed paths must meet ECO_SETUP_TARGET_PS and
+# ECO_HOLD_TARGET_PS, 0 unless set; a higher target exercises the rounds on a layout that meets
+# timing.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET_PS)] ? $::env(ECO_SETUP_TARGET_PS) : 0}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : 0}]
+puts [format "eco: changed paths must meet setup %.1f ps and hold %.1f ps" $setup_target $hold_target]
+
+# Put a buffer between a net and its loads, and return {buffer new_net loads}.
+proc insert_buffer_before_loads {net master_name name x y} {
+  global block added_cells touched_nets
+  set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+  global_route -start_incremental
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  $buffered setSigType SIGNAL
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $buffered
+  }
+  place_in_gap $buffer $x $y
+  global_connect
+  lappend added_cells $buffer
+  lappend touched_nets $net $buffered
+  route_changed
+  return [list $buffer $buffered $loads]
+}
+
+# Take a buffer out again: its loads go back to the net that fed it.
+proc remove_buffer {net buffer buffered loads} {
+  global added_cells touched_nets changed_nets
+  global_route -start_incremental
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $net
+  }
+  set added_cells [lsearch -all -inline -not -exact $added_cells $buffer]
+  set changed_nets [lsearch -all -inline -not -exact $changed_nets $buffered]
+  puts "eco: removed [$buffer getName] and [$buffered getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffered
+  lappend touched_nets $net
+  route_changed
+}
+
 set implants {R L SL}
+set gate [lindex $added_cells 0]
+set load_net [[$gate findITerm Y] getNet]
 for {set round 1} {$round <= 4} {incr round} {
   set setup [changed_slack max]
   set hold [changed_slack min]
-  if {$setup >= 0 && $hold >= 0} break
-  set gate [lindex $added_cells 0]
+  if {$setup >= $setup_target && $hold >= $hold_target} break
+  set repair [expr {$setup < $setup_target ? "setup" : "hold"}]
   set implant [lindex [split [[$gate getMaster] getName] _] end]
-  if {$setup < 0 && $implant ne "SL"} {
-    set faster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _[lindex $implants [expr {[lsearch $implants $implant] + 1}]]]
+  set inserted {}
+  if {$repair eq "setup" && $implant ne "SL"} {
+    set before [[$gate getMaster] getName]
+    set faster [regsub {_[A-Z]+$} $before _[lindex $implants [expr {[lsearch $implants $implant] + 1}]]]
     replace_cell [$gate getName] $faster
     puts "eco: round $round, sized [$gate getName] to $faster"
   } else {
-    set buffer_master [expr {$setup < 0 ? "BUFx4_ASAP7_75t_R" : $hold_buffer}]
-    set net [[$gate findITerm Y] getNet]
-    set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
-    global_route -start_incremental
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] [$gate getName]_buffer$round]
-    set buffered [odb::dbNet_create $block [$gate getName]_buffered$round]
-    $buffered setSigType SIGNAL
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    foreach pin $loads {
-      $pin disconnect
-      $pin connect $buffered
-    }
-    if {$setup < 0} {
-      place_in_gap $buffer {*}[pins_centre $loads]
+    set loads [lmap pin [$load_net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+    lassign [pins_centre $loads] load_x load_y
+    if {$repair eq "setup"} {
+      lassign [pins_centre [list [$load_net getFirstOutput]]] driver_x driver_y
+      set inserted [insert_buffer_before_loads $load_net BUFx4_ASAP7_75t_R [$gate getName]_buffer$round \
+        [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
     } else {
-      place_in_gap $buffer {*}[$gate getLocation]
+      set inserted [insert_buffer_before_loads $load_net $hold_buffer [$gate getName]_buffer$round $load_x $load_y]
     }
-    global_connect
-    lappend added_cells $buffer
-    lappend touched_nets $net $buffered
-    puts "eco: round $round, added $buffer_master [$buffer getName] ahead of [llength $loads] loads"
-    route_changed
+    puts "eco: round $round, added [[[lindex $inserted 0] getMaster] getName] [[lindex $inserted 0] getName] for $repair ahead of [llength [lindex $inserted 2]] loads"
   }
   time_routed
+  set new_setup [changed_slack max]
+  set new_hold [changed_slack min]
   report_changed "round $round"
+  if {$repair eq "setup"} {
+    set kept [expr {$new_setup > $setup && ($new_hold >= $hold_target || $hold < $hold_target)}]
+  } else {
+    set kept [expr {$new_hold > $hold && $new_setup >= $setup_target}]
+  }
+  if {$kept} {
+    if {[llength $inserted]} { set load_net [lindex $inserted 1] }
+    continue
+  }
+  if {[llength $inserted]} {
+    remove_buffer $load_net {*}$inserted
+  } else {
+    replace_cell [$gate getName] $before
+    puts "eco: sized [$gate getName] back to $before"
+  }
+  time_routed
+  report_changed "round $round undone, since it did not help $repair or broke the other"
+  break
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.txt]
 if {$antenna_nets} { error "eco: $antenna_nets nets break the antenna rules" }
@@ -353,4 +412,6 @@ time_routed
 report_scenes $reports/eco_wns.txt
 report_checks -through [lmap cell $added_cells { get_pins [$cell getName]/Y }] -path_delay min_max -format full_clock -fields {capacitance slew fanout} > $reports/eco_paths.txt
 report_changed "final"
-if {[changed_slack max] < 0 || [changed_slack min] < 0} { error "eco: a changed path fails after routing" }
+if {[changed_slack max] < $setup_target || [changed_slack min] < $hold_target} {
+  error "eco: a changed path misses its target after routing"
+}

@@ -130,3 +130,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0 (incremental route)
      - 0
      - 25,815 um2 and one NAND2x2
+   * - `r15 <r15_eco_repair_rounds.rst>`_
+     - the ECO stage's repair rounds on ECO 1 with raised targets; the default stage unchanged
+     - changed paths only: +62.8 ps, +91.3 ps after one sizing, +126.2 ps at best (router, extracted)
+     - not read
+     - changed paths only: +163.7 ps, +181.1 ps after two buffers (router, extracted)
+     - 0 (incremental route)
+     - not read
+     - as r14; the tries added at most two buffers

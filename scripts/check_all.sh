@@ -21,16 +21,28 @@ start_step() {
     local name="$1"
     shift
     echo "== $name (started in the background): $*"
-    "$@" > "build/checks/$name.log" 2>&1 &
+    rm -f "build/checks/$name.seconds"
+    {
+        local begun
+        begun=$(date +%s)
+        local status=0
+        "$@" > "build/checks/$name.log" 2>&1 || status=$?
+        echo $(($(date +%s) - begun)) > "build/checks/$name.seconds"
+        exit "$status"
+    } &
     background_pid[$name]=$!
     background_start[$name]=$SECONDS
 }
 
+# Wait for a step started in the background and judge it; its label gives how long it ran and
+# how long after its start it was collected.
 collect() {
     local name="$1"
     local status=0
     wait "${background_pid[$name]}" || status=$?
-    judge "$name" "$status" "${background_start[$name]}" "(background)"
+    local ran="unknown"
+    [ -f "build/checks/$name.seconds" ] && ran="$(cat "build/checks/$name.seconds") s"
+    judge "$name" "$status" "${background_start[$name]}" "(background, ran $ran)"
 }
 
 # run one named step, log it, and count the outcome

@@ -111,7 +111,7 @@ start_step eco-layout make eco THREADS=4
 start_step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
 
 # supply pins and nets of the routed design
-step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
+start_step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
 
 # routed design: slack, router DRC, antennas, overflow, clock skew and insertion delay
 step route python3 scripts/check_route.py
@@ -127,10 +127,11 @@ step scan make scan-flush
 # routed netlist equal to the RTL
 step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 
-# design and function of the base, constraints and taps on the placed design, and the hand-off
-# views written from the routed design and read back
+# design and function of the base, constraints and taps on the placed design, supply pins and
+# nets, and the hand-off views written from the routed design and read back
 collect function
 collect early
+collect supply
 collect views
 
 # ECO 1 on the routed design: the ECO stage and its routed design

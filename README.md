@@ -202,10 +202,14 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
 * The project checks of `make check` took 47 minutes in a clean clone of commit ba46aee with
   nothing else running (18 passed, 0 failed), over their 30-minute aim. The ECO's bench checks
   run beside the base's function and layout steps, which then take 13 minutes each.
-* The ECO stage's repair rounds (a faster implant, then a buffer for setup or hold) were not
-  needed on ECO 1 and have not been exercised. The base's `flow/route.tcl` times estimated
-  wires in its `route_wns.txt`, since its extraction never reaches the timer. It is a frozen
-  script of 1.0. The ECO stage reads its extraction back as SPEF.
+* The ECO stage's repair rounds were not needed on ECO 1. Run r15 exercised them with raised
+  targets on its one changed path: implant sizing gained 44.9 ps of setup, two hold buffers
+  17.4 ps of hold, and targets that they could not reach failed the stage. A repeater did not
+  help that path, whose run-state flop drives its loads with a 150 ps slew, and the stage
+  cannot size or split base cells. An undone buffer leaves its gap filled with other fill
+  cells. The base's `flow/route.tcl` times estimated wires in its `route_wns.txt`, since its
+  extraction never reaches the timer. It is a frozen script of 1.0. The ECO stage reads its
+  extraction back as SPEF.
 * The own clock check after the tree (`make check-clocks` at its default `STAGE=cts`, which
   neither CI nor `make signoff` runs) fails in mode low at SS with a mux chain of 85.0 ps against
   its 85 ps limit, on the placement estimate of the wires. The routed layout has 81.2 ps there.

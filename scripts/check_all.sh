@@ -110,8 +110,9 @@ start_step views make views-check
 start_step eco-layout make eco THREADS=4
 start_step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
 
-# supply pins and nets of the routed design
-start_step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
+# supply pins and nets of the routed design, in the foreground: with it in the background a run
+# beside the whole sign-off runs went short of memory, and each sign-off process holds several GB
+step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
 
 # routed design: slack, router DRC, antennas, overflow, clock skew and insertion delay
 step route python3 scripts/check_route.py
@@ -127,11 +128,10 @@ step scan make scan-flush
 # routed netlist equal to the RTL
 step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 
-# design and function of the base, constraints and taps on the placed design, supply pins and
-# nets, and the hand-off views written from the routed design and read back
+# design and function of the base, constraints and taps on the placed design, and the hand-off
+# views written from the routed design and read back
 collect function
 collect early
-collect supply
 collect views
 
 # ECO 1 on the routed design: the ECO stage and its routed design

@@ -138,3 +138,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0 (incremental route)
      - not read
      - as r14; the tries added at most two buffers
+   * - `r16 <r16_release_1_1.rst>`_
+     - release runs of 1.1 at 43e7691: ECO SIGNOFF PASS, base SIGNOFF FAIL on a gate-level time-out, release run not run
+     - +23.6 ps (sign-off)
+     - 0
+     - +7.2 ps (sign-off, every mode)
+     - 0
+     - 0
+     - as r14

@@ -21,8 +21,11 @@ modes at SS and FF by `make signoff` and `signoff run signoff/rtb.toml --release
 ECO 1 on that release (section ECO 1 for release 1.1) makes the block deliver every held page
 of a released group after STOP and enter IDLE by itself. Its whole sign-off run with `--record`
 gave SIGNOFF PASS in all three modes at SS and FF, and every own check passes on its layout
-(run r14). Release 1.1 is not yet declared: its release runs, `make signoff` from a clean
-checkout and `signoff run signoff/rtb_eco.toml --release`, have not been run to their end.
+(run r14). Release 1.1 is not yet declared. Its release runs, `make signoff` from a clean
+checkout of the candidate commit 43e7691 and `signoff run signoff/rtb_eco.toml --release`,
+were started on 2026-12-24 (run r16): the rebuilt ECO layout is byte for byte that of run r14,
+and `make signoff` gave SIGNOFF PASS for ECO 1 with 26 own checks passed, but SIGNOFF FAIL
+for the base on one gate-level run that timed out under load; the release run has no verdict.
 `signoff/pending` lists no open item.
 
 ## ECO 1 for release 1.1
@@ -68,8 +71,10 @@ nets rerouted of at most 10).
 
 To release 1.1, a clean checkout of the release commit must give SIGNOFF PASS with both
 `make signoff` (which builds the base and the ECO and runs both sign-offs and the own checks on
-both layouts) and `signoff run signoff/rtb_eco.toml --release`. Those runs take over two and a
-half hours here and have not yet been run to their end.
+both layouts) and `signoff run signoff/rtb_eco.toml --release`. In run r16 the two sign-off runs
+of `make signoff`, at 4 threads each, took seven hours, and the release run,
+started beside them, was ended twice by the out-of-memory killer: it needs the machine to itself
+or beside one other run, so the two are to run one after the other.
 
 ## Release 1.0
 
@@ -199,9 +204,10 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
 * The bench runs take 100 s together in the sign-off's build, against the 40 s it asks for,
   because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
-* The project checks of `make check` took 47 minutes in a clean clone of commit ba46aee with
-  nothing else running (18 passed, 0 failed), over their 30-minute aim. The ECO's bench checks
-  run beside the base's function and layout steps, which then take 13 minutes each.
+* The project checks of `make check` took 25 minutes (1,503 s, 18 passed, 0 failed) in a clean
+  clone of commit 46786e9 with the ECO's sign-off run beside them (run r16), against 47 minutes
+  at commit ba46aee alone. The function checks now run beside the layout, and the views, ECO
+  stage and constraint checks beside the routed checks. Their time alone was not measured.
 * The ECO stage's repair rounds were not needed on ECO 1. Run r15 exercised them with raised
   targets on its one changed path: implant sizing gained 44.9 ps of setup, two hold buffers
   17.4 ps of hold, and targets that they could not reach failed the stage. A repeater did not

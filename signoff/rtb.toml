@@ -1,7 +1,10 @@
 # Ponderosa-RTB sign-off configuration
 include = ["signoff/rtb.limits.toml", "signoff/rtb_common.toml"]
 design = "design.json"
-patience = 3
+# Every tool time-out at six times its default. The gate-level run foggy_fine of the routed
+# netlist had no verdict after 20 minutes, three times the default, with 15 to 21 tasks on 15
+# cores (run r16), and it passed on an unloaded machine (runs r12, r14).
+patience = 6
 
 # build folder of the layout under judgement
 [vars]

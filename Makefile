@@ -278,10 +278,11 @@ scan-flush: $(SIMCHK)/placed.v
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)
 
 # Whole sign-off from a clean build: the base layout and the ECO to GDS, both sign-off runs side
-# by side, then the own checks on both layouts. Each run's verdict ends its log.
+# by side, then the own checks on both layouts. Each run's verdict ends its log. Two runs of 5
+# threads each peaked at 39 GB of memory; two of 7 reached 46 GB, and one was killed (run r17).
 SIGNOFF_OUT ?= build/signoff/rtb
 ECO_SIGNOFF_OUT ?= build/signoff/rtb_eco
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 5
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds picture eco $(ECO_BUILD)/layout.png

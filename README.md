@@ -21,11 +21,11 @@ modes at SS and FF by `make signoff` and `signoff run signoff/rtb.toml --release
 ECO 1 on that release (section ECO 1 for release 1.1) makes the block deliver every held page
 of a released group after STOP and enter IDLE by itself. Its whole sign-off run with `--record`
 gave SIGNOFF PASS in all three modes at SS and FF, and every own check passes on its layout
-(run r14). Release 1.1 is not yet declared. Its release runs, `make signoff` from a clean
-checkout of the candidate commit 43e7691 and `signoff run signoff/rtb_eco.toml --release`,
-were started on 2026-12-24 (run r16): the rebuilt ECO layout is byte for byte that of run r14,
-and `make signoff` gave SIGNOFF PASS for ECO 1 with 26 own checks passed, but SIGNOFF FAIL
-for the base on one gate-level run that timed out under load; the release run has no verdict.
+(run r14). Release 1.1 is not yet declared. Its release runs on the candidate commit d8311ca
+were started on 2026-12-24 (run r17): `make signoff` from a clean checkout, with the release
+bars on both sign-off runs, so that its ECO run is `signoff run signoff/rtb_eco.toml --release`.
+An earlier candidate, 43e7691 (run r16), gave SIGNOFF PASS for ECO 1 with 26 own checks passed,
+but SIGNOFF FAIL for the base on one gate-level run that timed out under load.
 `signoff/pending` lists no open item.
 
 ## ECO 1 for release 1.1
@@ -71,10 +71,10 @@ nets rerouted of at most 10).
 
 To release 1.1, a clean checkout of the release commit must give SIGNOFF PASS with both
 `make signoff` (which builds the base and the ECO and runs both sign-offs and the own checks on
-both layouts) and `signoff run signoff/rtb_eco.toml --release`. In run r16 the two sign-off runs
-of `make signoff`, at 4 threads each, took seven hours, and the release run,
-started beside them, was ended twice by the out-of-memory killer: it needs the machine to itself
-or beside one other run, so the two are to run one after the other.
+both layouts) and `signoff run signoff/rtb_eco.toml --release`. Two whole sign-off runs of 5
+threads each peak at 39 GB of the machine's 48, two of 7 threads do not fit (run r17), and three
+runs at once do not fit at 4 or 5 threads (run r16). `make signoff SIGNOFF_ARGS=--release` runs
+both configurations with the release bars, the ECO's being the release run.
 
 ## Release 1.0
 

@@ -147,7 +147,7 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0
      - as r14
    * - `r17 <r17_release_1_1.rst>`_
-     - release runs of 1.1 at d8311ca: make signoff with the release bars on both sign-off runs, not ended
+     - release 1.1 at d8311ca: make signoff with the release bars on both sign-off runs, SIGNOFF PASS for the base and the ECO, own checks passed
      - +23.6 ps (ECO sign-off, as r14)
      - 0
      - +7.2 ps (sign-off, every mode)

@@ -1,5 +1,5 @@
-Run 17: release runs of 1.1 at d8311ca, not ended
-=================================================
+Run 17: release 1.1
+==================
 
 The candidate for release 1.1 of ``rtb`` is commit d8311ca. It is the candidate of run r16
 (commit 43e7691) with the ECO stage's repair rounds of run r15, the faster project checks, and
@@ -13,7 +13,7 @@ empty folder, and judged on 2026-12-24 from a shell with an empty environment ap
 .. code-block:: sh
 
    make signoff THREADS=8 SIGNOFF_THREADS=7                            # 15:11:37 UTC, stopped at 16:12
-   make signoff THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_ARGS=--release     # from 16:12:44 UTC
+   make signoff THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_ARGS=--release     # 16:12:44 to 21:55:05 UTC, exit 0
 
 Nothing else ran on the machine beside them apart from a memory monitor and this record's
 editing.
@@ -35,7 +35,7 @@ With 7 threads for each of the two sign-off runs, the memory in use rose from 12
 45,974 MB of the machine's 48,327 MB at 15:49:38 UTC, and at about 15:51 the kernel's
 out-of-memory killer ended the base's sign-off run (its main process held 9.7 GB). Every check
 of it that had ended had passed (lock, placement, size, design, structure, grid, macros,
-crossings, coverage). The ECO's run went on, and both were stopped by hand at 16:12.
+crossings, coverage). The ECO's run went on, and it and ``make`` were stopped by hand at 16:12.
 
 The second run
 --------------
@@ -44,24 +44,84 @@ The second ``make signoff`` ran in the same clone on the build of the first, whi
 to date (it started with the sign-off runs), with 5 threads a run and the release bars on both
 (``SIGNOFF_ARGS=--release``), so that its ECO run is the release run
 ``signoff run signoff/rtb_eco.toml --release`` and the base is judged by the release bars too.
-The memory in use peaked at 39,037 MB at 16:25:12 UTC and stayed under 29 GB after 16:40.
+The memory in use peaked at 39,037 MB at 16:25:12 UTC, and at 34,357 MB after 16:40 (18:24:47).
 
-By 19:47 UTC every check that had ended had passed in both runs:
+Both sign-off runs gave SIGNOFF PASS with the release bars, ``release`` true in their
+``report.json`` and no check left unrun:
 
 .. code-block:: text
 
-   rtb:     lock, placement, size, structure, design, grid, equiv, crossings, lvs, macros,
-            parasitics, electrical, slack, corners, rtl, coverage, bench, routing, power
-   rtb_eco: lock, placement, size, structure, grid, design, frozen, crossings, equiv, lvs, rtl,
-            bench, parasitics, electrical, slack, corners, coverage, power, routing, ir
+   rtb (16:12 to 20:47:44 UTC)
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  slack        66 of 66 items passed, 2472 s
+   PASS  ir           2 of 2 items passed, 15440 s
+   PASS  drc          3 of 3 items passed, 15506 s
+   PASS  gatesim      24 of 24 items passed, 16145 s
+   PASS  mutants      2 of 2 items passed, 16490 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rtb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Still running then: ``gatesim``, ``mutants``, ``drc``, ``activity`` in both, and ``ir`` in the
-base. The gate-level runs ``foggy_fine`` of the base's routed netlist started at 19:03 to 19:30
-UTC and were still running at 19:50, with their first 4 KB of log written after 38 minutes (at
-959,423 ns of the bench's time, where run r16's was cut), each on a core of its own. Under
-``patience = 6`` they were not cut at 45 minutes; run r16's, under ``patience = 3`` and a load
-of 15 to 21, wrote their logs for about an hour and were cut at the same point of the bench's
-time.
+   rtb_eco (16:12 to 21:25:19 UTC), the release run of 1.1
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 752 s
+   PASS  slack        66 of 66 items passed, 3429 s
+   PASS  drc          3 of 3 items passed, 16204 s
+   PASS  mutants      2 of 2 items passed, 18631 s
+   PASS  gatesim      24 of 24 items passed, 18741 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rtb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run's figures equal those of run r16 on the same layouts in every figure of its
+``report.json`` (130 for the base, 135 for the ECO), apart from the bench's own run time
+(``rtl_simulation_s``, 88.3 s and 129.5 s). The figures lines:
+
+.. code-block:: text
+
+   rtb:     synth_cells=76372 die_area_um2=39538 core_area_um2=37736 cell_area_um2=16730
+            wire_length_um=1.1492e+06 power_mw=176.09 period_ns=0.90909
+            setup_slack_ns=0.023551 hold_slack_ns=0.007166
+   rtb_eco: synth_cells=76770 die_area_um2=39538 core_area_um2=37736 cell_area_um2=16730
+            wire_length_um=1.1493e+06 power_mw=176.09 period_ns=0.90909
+            setup_slack_ns=0.023598 hold_slack_ns=0.007166
+
+The ECO's goals: 1 cell added (at most 4), 0 moved (at most 0), 8 nets rerouted (at most 10),
+and die area 39,538 um2 (at most 39,538); ``frozen`` found 0 changes in ports, pins, pin order,
+outline, placement and clock tree.
+
+The gate-level runs ``foggy_fine`` on the routed netlists, the longest of the bench, each took
+one core for its whole time, by Verilator's own report (CPU time equal to wall time): 3,168 to
+3,928 s on the base and 4,689 s on the ECO for one simulated millisecond. Under ``patience = 3``
+(run r16) they were cut after about an hour; under ``patience = 6`` none was cut.
+
+The project's own checks
+------------------------
+
+``make signoff`` then ran the own checks on both layouts (``scripts/check_all.sh`` with
+``CHECK_ECO=full``), of which an excerpt:
+
+.. code-block:: text
+
+   == supply: signoff run signoff/rtb.toml --only grid ...          pass (165 s)
+   == clocks: make check-clocks STAGE=final                         pass (312 s)
+   == scan: make scan-flush                                         pass (19 s)
+   == equiv: make equiv EQUIV_BUDGET_S=600                          pass (60 s)
+   == views (background, ran 448 s)                                 pass
+   == eco-clocks: make check-clocks BUILD=build/rtb_eco STAGE=final pass (362 s)
+   == eco-slvt: make check-slvt BUILD=build/rtb_eco ...             pass (3 s)
+   == eco-views: make views-check BUILD=build/rtb_eco               pass (482 s)
+   == eco-scan: make scan-flush BUILD=build/rtb_eco ...             pass (18 s)
+   == eco-equiv: make equiv BUILD=build/rtb_eco ...                 pass (56 s)
+   checks: 0 open and listed
+   26 passed, 0 failed
+
+On the ECO layout: skew within core_clk 39.5 ps at SS and 29.2 ps at FF, within nfi_clk 11.6
+and 14.2 ps (at most 60); insertion of core_clk 337.3 ps at SS in mode full (mux chain 80.0 ps,
+tree 257.3 ps) and 338.5 ps in mode low (mux chain 81.2 ps), nfi_clk 321.6 ps, pclk 312.4 ps
+(at most 380); SLVT 2,723 of 99,658 cells (2.7%, at most 32%); 8 scan chains and 24,064 flops
+flushed; every hand-off view read back; the routed netlist proved equal to the synthesized one
+in 10 s and that to the patched RTL in 41 s. The function steps ran only the lock comparison
+(``CHECK_FUNCTION=lock``), since both sign-off runs had run the bench, coverage and mutants.
 
 What failed or went unchecked
 -----------------------------
@@ -71,5 +131,9 @@ What failed or went unchecked
   5 the default.
 * The release run of the ECO is the ECO's sign-off run of ``make signoff`` with
   ``SIGNOFF_ARGS=--release``, not a third run after it: three whole runs do not fit in the
-  memory (run r16), and a whole run of about three hours after ``make signoff`` does not fit in
-  the time that was left.
+  memory (run r16), and another whole run of the ECO, five hours at five threads beside the
+  base or about three at twelve alone (run r14), did not fit in the time left after it.
+* The second ``make signoff`` used the build of the first in the same clean clone, which
+  ``make`` found up to date; the first had rebuilt it from the empty folder.
+* The machine's load stayed near 10 of 15 cores for most of the runs: each run's 5 threads wait
+  on the gate-level runs, the DRC deck's 87 windows and the mutants.

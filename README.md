@@ -16,17 +16,74 @@ The picture is drawn from the routed DEF by `make picture` (scripts/layout_pictu
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The design is released as 1.0 at commit 8874959 (section Release 1.0), signed off in all three
-modes at SS and FF by `make signoff` and `signoff run signoff/rtb.toml --release` (run r12).
-ECO 1 on that release (section ECO 1 for release 1.1) makes the block deliver every held page
-of a released group after STOP and enter IDLE by itself. Its whole sign-off run with `--record`
-gave SIGNOFF PASS in all three modes at SS and FF, and every own check passes on its layout
-(run r14). Release 1.1 is not yet declared. Its release runs on the candidate commit d8311ca
-were started on 2026-12-24 (run r17): `make signoff` from a clean checkout, with the release
-bars on both sign-off runs, so that its ECO run is `signoff run signoff/rtb_eco.toml --release`.
-An earlier candidate, 43e7691 (run r16), gave SIGNOFF PASS for ECO 1 with 26 own checks passed,
-but SIGNOFF FAIL for the base on one gate-level run that timed out under load.
-`signoff/pending` lists no open item.
+The design is released as 1.1 at commit d8311ca (section Release 1.1): release 1.0 with ECO 1,
+which makes the block deliver every held page of a released group after STOP and enter IDLE by
+itself (section ECO 1 for release 1.1). Run r17 signed it off from a clean checkout: `make
+signoff` rebuilt both layouts and gave SIGNOFF PASS for the base and for ECO 1, both with the
+release bars, the ECO's run being `signoff run signoff/rtb_eco.toml --release`, and the own
+checks on both layouts passed. Release 1.0, commit 8874959 (section Release 1.0), was signed
+off by `make signoff` and `signoff run signoff/rtb.toml --release` (run r12), and its layout is
+the base of 1.1. `signoff/pending` lists no open item.
+
+## Release 1.1
+
+Release 1.1 is commit d8311ca: release 1.0 with ECO 1 (section ECO 1 for release 1.1). Run r17
+signed it off on 2026-12-24 from a clean checkout beside the lock folder, with `build/` linked to
+an empty folder, in a shell with an empty environment apart from `PATH`:
+
+| Run (r17, commit d8311ca) | Verdict |
+|---|---|
+| `make signoff THREADS=8 SIGNOFF_THREADS=5 SIGNOFF_ARGS=--release`: `signoff run signoff/rtb.toml --release -j 5` | SIGNOFF PASS rtb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; nothing open |
+| the same: `signoff run signoff/rtb_eco.toml --release -j 5`, the release run of 1.1 | SIGNOFF PASS rtb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults; nothing open |
+| the same: the own checks on both layouts (`scripts/check_all.sh`, `CHECK_ECO=full`) | 26 passed, 0 failed; `make signoff` exit 0 at 21:55 UTC |
+
+The release run of the ECO ran inside `make signoff`, with the release bars given to both of its
+sign-off runs, not as a third run after it: three whole runs do not fit in the machine's memory
+(run r16), and the two took 4 h 35 min and 5 h 13 min at five threads each. A first `make
+signoff` of the same clone, at seven threads a run, had rebuilt both layouts from the empty
+build folder before the memory ran out under its two sign-off runs; the second found that build
+up to date. The routed DEFs of both layouts are byte for byte those of runs r14 and r16.
+
+### Targets for 1.1
+
+Every figure is of the ECO 1 layout `build/rtb_eco/`, from run r17 at commit d8311ca: the
+sign-off figures from its release run, the others from the own checks that `make signoff` ran
+on that layout.
+
+| Target | Limit | Measured (run r17, commit d8311ca) | Source |
+|---|---|---|---|
+| Cells at synthesis | about 80,000 | 76,770 of the patched RTL (the sign-off count, without the 18 macros, is 76,412) | sign-off `size` |
+| ECO size | at most 4 cells added, 0 moved, 10 nets rerouted | 1 added, 0 moved, 8 rerouted | sign-off `goals` |
+| Frozen parts of 1.0 | no change | ports, pins, pin order, outline, placement, clock tree: 0 changes | sign-off `frozen` |
+| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 68.4% utilization after routing | sign-off `goals`, `placement` |
+| SLVT share | at most 32% of cells | 2.7% (2,723 of 99,658 cells) | `make check-slvt` |
+| Setup slack, SS | 0 or better | +23.6 ps full, +127.4 ps low, +355.4 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +7.2 ps in every mode (+28.4 to +33.1 ps at SS) | sign-off `slack` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
+| Skew within core_clk, nfi_clk | at most 60 ps | 39.5 ps and 11.6 ps at SS, 29.2 ps and 14.2 ps at FF | `make check-clocks STAGE=final` |
+| Insertion delay | at most 380 ps | core_clk 337.3 ps at SS in mode full (mux chain 80.0, tree 257.3) and 338.5 ps in mode low, nfi_clk 321.6 ps, pclk 312.4 ps | `make check-clocks STAGE=final` |
+| Port register skew | sign-off bars | core_clk 13.4 ps of 45.5 at SS | sign-off `clocks` |
+| Router DRC, opens | none | 0 violations, 0 of 102,066 signal nets open | sign-off `routing` |
+| DRC and LVS of the GDS | clean | pass, pass (the deck on 87 of 435 windows; the 14 rule classes that stock blocks break are not judged) | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 1.69% on VDD (11.8 mV), 1.49% on VSS (10.4 mV) | sign-off `ir` |
+| Power on the workload | none | 176.1 mW at TT, of which 119.6 mW in the SRAMs | sign-off `power` |
+| Sustained throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | sign-off `goals`, bench run `workload` |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.74% of branches | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 96.7% and 85.0% | sign-off `mutants` |
+| Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
+| Equivalence | proved | routed netlist equal to the synthesized one (10 s), that equal to the patched RTL (41 s); sign-off `equiv` and `rtl` pass | sign-off, `make equiv` |
+| Clock-domain crossings | every crossing listed | pass, 17 of 17 | sign-off `crossings` |
+| Scan | every chain shifts | 8 chains, 24,064 flops flushed | `make scan-flush` |
+| Hand-off views | written and read back | every view read, six corner and mode pairs | `make views views-check` |
+
+### Closed and open
+
+Closed at 1.1: the run control of 1.1 in the specification, the interface and the reference
+model; the RTL and bench patches in `eco/` with their eight new bench scenarios; the ECO stage
+`flow/eco.tcl` on the 1.0 routed database; the ECO's configuration with its frozen table and
+goals; equivalence of the ECO's routed netlist with the patched RTL; the layout in all three modes
+at SS and FF; the hand-off views of the ECO layout; and the release runs above. Nothing is open
+in `signoff/pending`. What remains weak or unchecked is listed under Known weaknesses.
 
 ## ECO 1 for release 1.1
 
@@ -69,12 +126,12 @@ patched RTL). The frozen check found no change to ports, pins, pin order, outlin
 clock tree, and the goals of the ECO's plan are met (1 cell added of at most 4, none moved, 8
 nets rerouted of at most 10).
 
-To release 1.1, a clean checkout of the release commit must give SIGNOFF PASS with both
-`make signoff` (which builds the base and the ECO and runs both sign-offs and the own checks on
-both layouts) and `signoff run signoff/rtb_eco.toml --release`. Two whole sign-off runs of 5
-threads each peak at 39 GB of the machine's 48, two of 7 threads do not fit (run r17), and three
-runs at once do not fit at 4 or 5 threads (run r16). `make signoff SIGNOFF_ARGS=--release` runs
-both configurations with the release bars, the ECO's being the release run.
+A clean checkout of 1.1 is judged by `make signoff` (which builds the base and the ECO and runs
+both sign-offs and the own checks on both layouts) and `signoff run signoff/rtb_eco.toml
+--release`. Two whole sign-off runs of 5 threads each peak at 39 GB of the machine's 48, two of
+7 threads do not fit (run r17), and three runs at once do not fit at 4 or 5 threads (run r16).
+`make signoff SIGNOFF_ARGS=--release` runs both configurations with the release bars, the ECO's
+being the release run.
 
 ## Release 1.0
 
@@ -204,6 +261,8 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
 * The bench runs take 100 s together in the sign-off's build, against the 40 s it asks for,
   because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
+  At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
+  (run r17), so the sign-off configurations give every tool six times its default time.
 * The project checks of `make check` took 25 minutes (1,503 s, 18 passed, 0 failed) in a clean
   clone of commit 46786e9 with the ECO's sign-off run beside them (run r16), against 47 minutes
   at commit ba46aee alone. The function checks now run beside the layout, and the views, ECO

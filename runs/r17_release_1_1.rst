@@ -85,6 +85,13 @@ Each run's figures equal those of run r16 on the same layouts in every figure of
             wire_length_um=1.1493e+06 power_mw=176.09 period_ns=0.90909
             setup_slack_ns=0.023598 hold_slack_ns=0.007166
 
+Compared with the README: the base's figures give every sign-off figure of its table Targets
+and results (release 1.0) with the same value (setup +23.6, +127.4 and +354.7 ps in modes full,
+low and shift at SS, hold +7.2 ps at FF, IR drop 1.69% and 1.49%, 176.1 mW, die 39,538 um2,
+76,372 cells, 2.903 words a cycle each way, coverage 99.88% and 99.74%, mutants 96.7% and
+85.0%), and the ECO's figures are those of its table Targets for 1.1, which was written from
+this run (shift setup +355.4 ps, 76,412 cells at sign-off).
+
 The ECO's goals: 1 cell added (at most 4), 0 moved (at most 0), 8 nets rerouted (at most 10),
 and die area 39,538 um2 (at most 39,538); ``frozen`` found 0 changes in ports, pins, pin order,
 outline, placement and clock tree.

@@ -144,3 +144,8 @@ What failed or went unchecked
   ``make`` found up to date; the first had rebuilt it from the empty folder.
 * The machine's load stayed near 10 of 15 cores for most of the runs: each run's 5 threads wait
   on the gate-level runs, the DRC deck's 87 windows and the mutants.
+* The project checks that CI runs (``.ci/run``, ``make check``) were run once more, alone, in a
+  clean clone of commit d914904 (the README of this release) after ``make signoff`` had ended,
+  from 21:55:55 UTC: 18 passed, 0 failed, exit 0, in 1,657 s, against the aim of 30 minutes.
+  The layout took 983 s, the function checks 979 s beside it, the views 522 s and the ECO stage
+  362 s beside the routed checks.

@@ -263,10 +263,11 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
-* The project checks of `make check` took 25 minutes (1,503 s, 18 passed, 0 failed) in a clean
-  clone of commit 46786e9 with the ECO's sign-off run beside them (run r16), against 47 minutes
-  at commit ba46aee alone. The function checks now run beside the layout, and the views, ECO
-  stage and constraint checks beside the routed checks. Their time alone was not measured.
+* The project checks of `make check`, which CI runs, took 27.6 minutes (1,657 s, 18 passed, 0
+  failed) in a clean clone of commit d914904 on a machine running nothing else, against the
+  30-minute aim: the layout 983 s, with the function checks (979 s) beside it, then the routed
+  checks with the views (522 s) and the ECO stage (362 s) beside them (run r17). That leaves
+  little room: a slower machine or a larger bench would pass 30 minutes.
 * The ECO stage's repair rounds were not needed on ECO 1. Run r15 exercised them with raised
   targets on its one changed path: implant sizing gained 44.9 ps of setup, two hold buffers
   17.4 ps of hold, and targets that they could not reach failed the stage. A repeater did not

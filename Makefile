@@ -187,53 +187,33 @@ check-clocks: $(BUILD)/$(STAGE).odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# Functional ECO on release 1.0. The patches in eco/ are applied to copies of the frozen RTL
-# and bench, and the 1.0 layout itself is never built again for it.
-ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/applied
-
-$(ECO_BUILD)/sources.inputs: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh)) $(ECO_PATCHES),)
-
-$(ECO_SOURCES)/applied: $(ECO_BUILD)/sources.inputs
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	@touch $@
-
-# Synthesis of the patched RTL, with the script of the base. Its netlist is the reference of the
-# ECO's proofs and its sign-off, and is never placed.
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-.PHONY: eco-bench
-eco-bench: $(ECO_SOURCES)/applied
-	@$(MAKE) --no-print-directory bench-4state DESIGN=eco/design.json BENCH_DIR=build/bench_eco
+# Functional ECO on a routed database. ECO_BASE names the routed build to change, normally a
+# released layout built by its release target below, and ECO_CHANGE the change file that
+# flow/eco.tcl sources on a copy of it: the file edits the netlist by name and lists the cells it
+# adds and the nets it touches, and the stage routes, repairs, fills and writes the result into
+# build/rtb_eco. The RTL of the main line, with the ECO's change made in it, is synthesized as
+# the reference of the ECO's proofs and sign-off, and is never placed.
+ECO_BASE ?= $(BASE_BUILD)
+ECO_CHANGE ?=
 
 .PHONY: eco-synth eco
 eco-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/synth.inputs: $(ECO_SOURCES)/applied FORCE
-	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE),$(SYNTHESIS_VERSION))
+$(ECO_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILE),$(SYNTHESIS_VERSION))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
 	@mkdir -p $(ECO_BUILD)/logs
-	SYNTH_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	SYNTH_DIR=$(ECO_BUILD) $(SYNTHESIZE) > $(ECO_BUILD)/logs/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(ECO_BUILD)/logs/synth.log || true
 
-# The ECO stage works on a copy of the released routed database and writes its own.
-$(ECO_BUILD)/eco.inputs: $(BASE_BUILD)/final.odb FORCE
-	$(call stamp,$(BASE_BUILD)/final.odb $(FLOW_COMMON) $(MODE_SDC_FILES) flow/eco.tcl,$(ROUTER_VERSION))
+$(ECO_BUILD)/eco.inputs: $(ECO_BASE)/final.odb FORCE
+	@test -n "$(ECO_CHANGE)" || { echo "eco: name the change file with ECO_CHANGE=FILE"; exit 1; }
+	$(call stamp,$(ECO_BASE)/final.odb $(ECO_CHANGE) $(FLOW_COMMON) $(MODE_SDC_FILES) flow/eco.tcl,$(ROUTER_VERSION))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.inputs
 	@mkdir -p $(ECO_BUILD)/logs
-	BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BASE_BUILD) $(ROUTE) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }
+	BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE) ECO_CHANGE=$(ECO_CHANGE) $(ROUTE) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }
 	@grep -h "^eco:" $(ECO_BUILD)/logs/eco.log
 	@cat $(ECO_BUILD)/reports/eco_wns.txt
 
@@ -247,10 +227,34 @@ $(ECO_BUILD)/layout.png: $(ECO_BUILD)/final.odb scripts/layout_picture.py
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/eco_change.png
 
-$(ECO_BUILD)/eco_change.png: $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def scripts/eco_picture.py scripts/layout_picture.py
-	python3 scripts/eco_picture.py $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def $@
+$(ECO_BUILD)/eco_change.png: $(ECO_BASE)/final.def $(ECO_BUILD)/final.def scripts/eco_picture.py scripts/layout_picture.py
+	python3 scripts/eco_picture.py $(ECO_BASE)/final.def $(ECO_BUILD)/final.def $@
 
 eco: eco-synth $(ECO_BUILD)/final.gds
+
+# Released layouts. Each is built from its release commit, taken from the repository into a
+# folder of its own under build/, by that commit's own make and at the thread count of its
+# release run, and its routed DEFs are compared with the checksums of that run. Release 1.1 is
+# the base of 1.0 and ECO 1 (run r17); its ECO layout is the start of the frozen check of 1.2.
+RELEASE_1_1_COMMIT := d8311cab88210ad83673a3445a896f0553e25847
+RELEASE_1_1 := build/release-1.1
+RELEASE_1_1_LAYOUT := $(RELEASE_1_1)/src/build/rtb_eco
+
+.PHONY: release-1.1
+release-1.1: $(RELEASE_1_1)/checked
+
+$(RELEASE_1_1)/src/commit:
+	rm -rf $(RELEASE_1_1)/src
+	mkdir -p $(RELEASE_1_1)/src
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1)/src
+	echo $(RELEASE_1_1_COMMIT) > $@
+
+$(RELEASE_1_1_LAYOUT)/final.def: $(RELEASE_1_1)/src/commit
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1)/src gds eco THREADS=8 > $(RELEASE_1_1)/make.log 2>&1 || { tail -20 $(RELEASE_1_1)/make.log; exit 1; }
+
+$(RELEASE_1_1)/checked: $(RELEASE_1_1_LAYOUT)/final.def releases/release-1.1.sha256
+	cd $(RELEASE_1_1)/src && sha256sum --check $(CURDIR)/releases/release-1.1.sha256
+	@touch $@
 
 FORCE:
 
@@ -277,19 +281,15 @@ $(SIMCHK)/placed.v: $(BUILD)/$(PLACED_STAGE).odb scripts/write_netlist.tcl
 scan-flush: $(SIMCHK)/placed.v
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)
 
-# Whole sign-off from a clean build: the base layout and the ECO to GDS, both sign-off runs side
-# by side, then the own checks on both layouts. Each run's verdict ends its log. Two runs of 5
-# threads each peaked at 39 GB of memory; two of 7 reached 46 GB, and one was killed (run r17).
+# Whole sign-off from a clean build: the layout to GDS, the released layout of 1.1 that the
+# frozen check compares with, the sign-off run, then the own checks. The run's verdict ends its log.
 SIGNOFF_OUT ?= build/signoff/rtb
-ECO_SIGNOFF_OUT ?= build/signoff/rtb_eco
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 10
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: gds picture eco $(ECO_BUILD)/layout.png
+signoff: gds picture release-1.1
 	@mkdir -p build/logs
-	@echo "signoff: signoff/rtb.toml and signoff/rtb_eco.toml, $(SIGNOFF_THREADS) threads each"
-	@signoff run signoff/rtb.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/logs/signoff_rtb.log 2>&1 & base=$$!; \
-	  signoff run signoff/rtb_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/logs/signoff_rtb_eco.log 2>&1 & eco=$$!; \
-	  status=0; wait $$base || status=1; wait $$eco || status=1; \
-	  tail -n 40 build/logs/signoff_rtb.log build/logs/signoff_rtb_eco.log; \
-	  CHECK_FUNCTION=lock CHECK_ECO_FUNCTION=lock CHECK_ECO=full bash scripts/check_all.sh || status=1; exit $$status
+	@echo "signoff: signoff/rtb.toml, $(SIGNOFF_THREADS) threads"
+	@status=0; signoff run signoff/rtb.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/logs/signoff_rtb.log 2>&1 || status=1; \
+	  tail -n 40 build/logs/signoff_rtb.log; \
+	  CHECK_FUNCTION=lock bash scripts/check_all.sh || status=1; exit $$status

@@ -48,13 +48,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mode_switch",
+      "+test=mode_switch,stop_drain",
       "+test=format",
       "+test=errors",
-      "+test=deadline",
-      "+test=reset_core",
-      "+test=reset_nfi",
-      "+test=reset_apb",
+      "+test=deadline,stop_fill,stop_release",
+      "+test=reset_core,stop_reset_core",
+      "+test=reset_nfi,stop_reset_nfi,release_after_reset",
+      "+test=reset_apb,stop_start,release_twice",
       "+test=reset_min",
       "+test=staging_stress",
       "+test=scan_clock",

@@ -1,4 +1,4 @@
-# ECO 1: fill after STOP
+# ECO stage
 
 source flow/setup.tcl
 read_libraries
@@ -9,15 +9,6 @@ read_modes
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
-
-# The patched RTL feeds the scheduler's fill enable from the run state being other than IDLE,
-# where the released layout feeds it from the registered RUNNING flag. Every register keeps its
-# name through synthesis, so the change is found from the RTL's register names: the scheduler's
-# loads of the RUNNING flag are moved to a new gate of the two run-state bits.
-set enable_register u_core_regs.running
-set state_registers {u_core_regs.run_state[0] u_core_regs.run_state[1]}
-set target_prefix u_scheduler.
-set gate_name eco1_fill_enable
 
 puts "eco: [llength [$block getInsts]] cells and [llength [$block getNets]] nets in $base_dir/final.odb"
 
@@ -104,55 +95,6 @@ proc endpoints {start_pin} {
   }
   return $found
 }
-
-# Sort the loads of the RUNNING flag. A load whose whole fan-out ends at functional pins of the
-# scheduler is cut from the flag, a repeater that also feeds other units is followed, and a gate
-# that mixes both cannot be mended by rewiring, so the script stops there.
-proc sort_loads {net inverted} {
-  global target_prefix
-  set cuts {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    set ends [endpoints $pin]
-    set inside 0
-    set outside 0
-    foreach end $ends {
-      lassign $end cell port
-      if {[string first $target_prefix $cell] == 0 && $port ni {SI SE}} { incr inside } else { incr outside }
-    }
-    set label "[plain_name $inst]/[[$pin getMTerm] getName]"
-    if {$inside && !$outside} {
-      puts "eco: cut $label, [expr {$inverted ? "inverted" : "true"}] flag, reaches $inside scheduler pins"
-      lappend cuts [list $pin $inverted]
-    } elseif {!$inside} {
-      puts "eco: keep $label, reaches $outside pins outside the scheduler"
-    } elseif {[is_repeater [$inst getMaster]]} {
-      set flip [string match INV* [[$inst getMaster] getName]]
-      puts "eco: follow $label, reaches $inside scheduler and $outside other pins"
-      lappend cuts {*}[sort_loads [output_net $inst] [expr {$inverted ^ $flip}]]
-    } else {
-      set others [lmap end $ends { if {[string first $target_prefix [lindex $end 0]] == 0 && [lindex $end 1] ni {SI SE}} continue; set end }]
-      error "eco: $label reaches $inside scheduler and $outside other pins through one gate: [join $others {, }]"
-    }
-  }
-  return $cuts
-}
-
-# find the registers and the loads to move
-set enable_flop [find_register $enable_register]
-set enable_net [output_net $enable_flop]
-puts "eco: register $enable_register is [plain_name $enable_flop], output net [$enable_net getName]"
-set state_nets {}
-foreach register $state_registers {
-  set flop [find_register $register]
-  lappend state_nets [output_net $flop]
-  puts "eco: register $register is [plain_name $flop], output net [[output_net $flop] getName]"
-}
-
-# The flops give QN, so the flag's own net carries its complement.
-set cuts [sort_loads $enable_net 1]
-if {![llength $cuts]} { error "eco: no load of $enable_register leads into the scheduler" }
 
 # Take the fill and decap cells of the gate's implant nearest to a point, as {distance cell}.
 proc gaps_near {x y vt} {
@@ -248,42 +190,17 @@ proc time_routed {} {
 # Keep the global routes of the released layout, and reroute only the nets edited below.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-set touched_nets $state_nets
+set touched_nets {}
 set changed_nets {}
 set added_cells {}
 set removed_fill {}
 
-# Make one gate for each polarity of the cut loads. From the QN outputs, the AND of both bits is
-# the complement of the new fill enable (state IDLE), and their NAND is the enable itself. The
-# state flops are weak and far from the scheduler, so the gate stands beside them and drives the
-# long wire.
-set gate_masters {1 AND2x4_ASAP7_75t_R 0 NAND2x2_ASAP7_75t_R}
-foreach polarity {1 0} {
-  set loads {}
-  foreach cut $cuts {
-    if {[lindex $cut 1] == $polarity} { lappend loads [lindex $cut 0] }
-  }
-  if {![llength $loads]} continue
-  set name [expr {$polarity ? "${gate_name}_n" : $gate_name}]
-  set master [[ord::get_db] findMaster [dict get $gate_masters $polarity]]
-  set gate [odb::dbInst_create $block $master ${name}_gate]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType SIGNAL
-  [$gate findITerm A] connect [lindex $state_nets 0]
-  [$gate findITerm B] connect [lindex $state_nets 1]
-  [$gate findITerm Y] connect $net
-  foreach pin $loads {
-    set old_net [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    lappend touched_nets $old_net
-    puts "eco: moved [plain_name [$pin getInst]]/[[$pin getMTerm] getName] from [$old_net getName] to $name"
-  }
-  place_in_gap $gate {*}[pins_centre [lmap state_net $state_nets {$state_net getFirstOutput}]]
-  lappend added_cells $gate
-  lappend touched_nets $net
-  puts "eco: added [$gate getName] ([$master getName]) driving [llength $loads] loads from [join [lmap state_net $state_nets {$state_net getName}] { and }]"
-}
+# Make the change. The change file edits the netlist by name, places each new cell with
+# place_in_gap, and appends the new cells to added_cells and the edited nets to touched_nets.
+# The first added cell is the one whose paths the repair rounds below mend.
+puts "eco: change file $::env(ECO_CHANGE)"
+source $::env(ECO_CHANGE)
+if {![llength $added_cells]} { error "eco: the change file added no cell" }
 global_connect
 route_changed
 time_routed
@@ -398,7 +315,7 @@ foreach tag $vt_tags {
   foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${name}_ASAP7_75t_$tag }
 }
 set before [llength [$block getInsts]]
-filler_placement -prefix ECO1_FILLER_ $fill_cells
+filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect
 check_placement
 puts "eco: [expr {[llength [$block getInsts]] - $before}] fill cells added, [llength $removed_fill] removed: [join $removed_fill {, }]"

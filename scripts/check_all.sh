@@ -91,10 +91,6 @@ step tools make tools-present
 # reference model
 step model python3 -m unittest discover -s model
 
-# Design and bench checks of ECO 1 on the patched RTL and bench, beside the base's checks
-step eco-sources make eco-sources
-start_step eco-function signoff run signoff/rtb_eco.toml --only "${CHECK_ECO_FUNCTION:-lock,design,bench}" -j 6 --out build/signoff/check-eco-function
-
 # control outputs known after reset, four states
 step xcheck make xcheck
 
@@ -104,10 +100,8 @@ start_step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,
 # layout at full size as far as the flow goes
 step layout make "${CHECK_LAYOUT_TARGET:-gds}"
 
-# The hand-off views, the ECO stage and the constraint checks start from the layout beside the
-# checks below.
+# The hand-off views and the constraint checks start from the layout beside the checks below.
 start_step views make views-check
-start_step eco-layout make eco THREADS=4
 start_step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
 
 # supply pins and nets of the routed design, in the foreground: with it in the background a run
@@ -133,24 +127,6 @@ step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
 collect function
 collect early
 collect views
-
-# ECO 1 on the routed design: the ECO stage and its routed design
-collect eco-layout
-step eco-route python3 scripts/check_route.py --build build/rtb_eco --stage eco
-collect eco-function
-
-# With CHECK_ECO=full, every own check of the base also runs on the ECO's layout.
-if [ "${CHECK_ECO:-}" = "full" ]; then
-    eco_build=(BUILD=build/rtb_eco)
-    step eco-xcheck make xcheck DESIGN=eco/design.json SIMCHK=build/simchk_eco
-    step eco-supply signoff run signoff/rtb_eco.toml --only grid --out build/signoff/check-eco-supply
-    step eco-clocks make check-clocks "${eco_build[@]}" STAGE=final
-    step eco-floorplan make check-floorplan "${eco_build[@]}" PLACED_STAGE=final CHECK_STAGES=final
-    step eco-slvt make check-slvt "${eco_build[@]}" PLACED_STAGE=final
-    step eco-views make views-check "${eco_build[@]}"
-    step eco-scan make scan-flush "${eco_build[@]}" PLACED_STAGE=final SIMCHK=build/simchk_eco
-    step eco-equiv make equiv "${eco_build[@]}" DESIGN=eco/design.json EQUIV_DIR=build/equiv_eco EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
-fi
 
 echo
 if [ "$failed" -ne 0 ]; then

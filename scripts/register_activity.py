@@ -274,6 +274,13 @@ def read_banks(signoff, rtl):
         bank["gated_flops"] += gated
         if reference not in bank["references"]:
             bank["references"].append(reference)
+
+        # Count each row of an array on its own, so that one row written does not
+        # count as a load of the whole bank.
+        indices = re.findall(r"\[\d+\]", segments[-1])
+        element = reference + "".join(indices[:-1])
+        bank.setdefault("elements", {})
+        bank["elements"][element] = bank["elements"].get(element, 0) + 1
     if unmatched:
         raise ValueError("registers not matched to an always_ff target or clock root:\n  "
                          + "\n  ".join(unmatched[:20]) + f"\n  ({len(unmatched)} in all)")
@@ -307,14 +314,13 @@ def write_probe(banks, macros, path):
         body = [f"  always @(posedge rtb_tb.dut.{root}) if ($realtime >= from_ns && $realtime < to_ns) begin",
                 f"    cycles_{root}++;"]
         for index, bank in members:
-            lines.append(f"  longint changes_{index}, enabled_{index};")
-            terms = []
-            for number, reference in enumerate(bank["references"]):
-                lines.append(f"  var type(rtb_tb.dut.{reference}) last_{index}_{number};")
-                terms.append(f"rtb_tb.dut.{reference} != last_{index}_{number}")
-            body.append(f"    if ({' || '.join(terms)}) changes_{index}++;")
-            for number, reference in enumerate(bank["references"]):
-                body.append(f"    last_{index}_{number} = rtb_tb.dut.{reference};")
+            lines.append(f"  longint enabled_{index};")
+            for number, element in enumerate(bank["elements"]):
+                lines.append(f"  var type(rtb_tb.dut.{element}) last_{index}_{number};")
+                lines.append(f"  longint changes_{index}_{number};")
+                body.append(f"    if (rtb_tb.dut.{element} != last_{index}_{number}) changes_{index}_{number}++;")
+                body.append(f"    last_{index}_{number} = rtb_tb.dut.{element};")
+                final.append(f"    $display(\"ACTIVITY element {index} {number} %0d\", changes_{index}_{number});")
             if bank["enable"]:
                 scopes = sorted({reference.rsplit(".", 1)[0] if "." in reference else ""
                                  for reference in bank["references"]})
@@ -322,7 +328,7 @@ def write_probe(banks, macros, path):
                            for scope in scopes]
                 # count the share of instances enabled, summed over cycles
                 body.append(f"    enabled_{index} += {' + '.join(enables)};")
-            final.append(f"    $display(\"ACTIVITY bank {index} %0d %0d %0d\", cycles_{root}, changes_{index}, enabled_{index});")
+            final.append(f"    $display(\"ACTIVITY bank {index} %0d %0d\", cycles_{root}, enabled_{index});")
         body.append("  end")
         lines += body
     for index, macro in enumerate(macros):
@@ -377,7 +383,10 @@ def read_counts(work, banks, macros):
         fields = line.split()
         if fields[:2] == ["ACTIVITY", "bank"]:
             bank = banks[int(fields[2])]
-            bank["cycles"], bank["changes"], bank["enabled"] = map(int, fields[3:6])
+            bank["cycles"], bank["enabled"] = map(int, fields[3:5])
+        elif fields[:2] == ["ACTIVITY", "element"]:
+            bank = banks[int(fields[2])]
+            bank.setdefault("changes", {})[int(fields[3])] = int(fields[4])
         elif fields[:2] == ["ACTIVITY", "port"]:
             macros[int(fields[2])]["cycles"], macros[int(fields[2])]["enabled"] = map(int, fields[3:5])
     for item in banks + macros:
@@ -387,7 +396,10 @@ def read_counts(work, banks, macros):
 
 def report(banks, macros, limit):
     for bank in banks:
-        bank["changed_share"] = bank["changes"] / bank["cycles"]
+        if len(bank.get("changes", {})) != len(bank["elements"]):
+            fail(f"not every row of {bank['bank']} was counted")
+        loads = sum(flops * bank["changes"][number] for number, flops in enumerate(bank["elements"].values()))
+        bank["changed_share"] = loads / bank["flops"] / bank["cycles"]
         instances = len({reference.rsplit(".", 1)[0] for reference in bank["references"]})
         bank["enabled_share"] = bank["enabled"] / bank["cycles"] / instances if bank["enable"] else None
         bank["held_flops"] = bank["flops"] * (1 - bank["changed_share"])

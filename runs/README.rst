@@ -154,3 +154,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0
      - 0
      - as r14
+   * - `r18 <r18_power_1_1.rst>`_
+     - power analysis of 1.1: run r17's ECO sign-off power by class, unit and macro, and register and SRAM port activity on the workload (RTL of 6eac471)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as r17

@@ -281,6 +281,17 @@ $(SIMCHK)/placed.v: $(BUILD)/$(PLACED_STAGE).odb scripts/write_netlist.tcl
 scan-flush: $(SIMCHK)/placed.v
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)
 
+# Power of a sign-off run on the workload, by class, unit and macro, with the activity of every
+# register bank and SRAM port on the same run of the bench
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_DIR ?= build/power
+.PHONY: power-activity power-report
+power-activity:
+	python3 scripts/register_activity.py $(POWER_SIGNOFF) --work $(POWER_DIR) --threads 2 --optimize=-O0 --top 25 --json $(POWER_DIR)/activity.json
+
+power-report:
+	python3 scripts/power_report.py $(POWER_SIGNOFF) $(if $(wildcard $(POWER_DIR)/activity.json),--macro-activity $(POWER_DIR)/activity.json)
+
 # Whole sign-off from a clean build: the layout to GDS, the released layout of 1.1 that the
 # frozen check compares with, the sign-off run, then the own checks. The run's verdict ends its log.
 SIGNOFF_OUT ?= build/signoff/rtb

@@ -41,7 +41,7 @@ adds (``[power] macro_mw``). It reconciles its sums with the six power figures o
 ``register_activity.py`` takes the registers of the sign-off netlist (GROUP sequential lines and
 ``frozen/final.v``) and groups them into banks, one for each ``always_ff`` target of the RTL,
 with the generate copies of a target in one bank. It traces each flop's clock pin back through
-buffers and clock gates to its root, binds a probe module into a Verilator build of the bench,
+buffers and clock gates to its root, binds a probe module into a two-state build of the bench,
 and counts for every bank, on every edge of its root clock in the window, whether its value
 changed. Each row of an array and each generate copy is counted on its own, because they load
 separately. The bench printed the sign-off window (``FIGURE window_start_ns 360676.0``,
@@ -202,6 +202,10 @@ What failed or went unchecked
 * The unit split goes by name. The 48,011 cells that synthesis named and the layout's buffers
   were not assigned to units by their connections.
 * Only the workload at TT in mode full was looked at, not modes low or shift.
-* The bench was built by Verilator with the sign-off's Verilator options but with the C++ at
-  ``-O0``, not by the project's simulator hook. A first build at ``-O1`` had not finished
-  compiling after 19 minutes and was stopped.
+* The bench of the figures above was built by Verilator 5.046 itself, with the sign-off's
+  options and the C++ at ``-O0``. A first build at ``-O1`` had not finished compiling after 19
+  minutes and was stopped. The script now builds through the simulator's two-state hook
+  (``tools/verilate.sh``). A run through the hook on the same inputs gave the same banks and
+  macro ports, with shares within 0.2 points of those above (``u_staging.queue_data`` changed
+  in 15.89% of cycles in place of 15.74%), because the two builds start from different random
+  values.

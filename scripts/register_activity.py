@@ -4,6 +4,8 @@
 import argparse
 import json
 import re
+import os
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -351,7 +353,7 @@ def build_and_run(work, design, from_ns, to_ns, threads, optimize):
     files += sorted(str(path) for path in (ROOT / "macros").glob("*.sv"))
     files += [str(ROOT / file) for file in design["bench"]["files"]]
     includes = [f"-I{ROOT / path}" for path in design["bench"]["inc"]] + [f"-I{ROOT / 'rtl'}"]
-    build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+    build = shlex.split(os.environ.get("VERILATE", f"bash {ROOT / 'tools' / 'verilate.sh'}")) + ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
              "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
              "--top-module", design["bench"]["top"], "--Mdir", str(work / "obj"), "-o", "bench",

@@ -119,6 +119,10 @@ estimate_parasitics -placement
 # repair slew and load, setup at the slow corner, then hold at the fast corner
 repair_design
 repair_timing -setup -setup_margin 0
+
+# recover power on paths with slack to spare, then mend setup and hold again
+repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -57,6 +57,11 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set tap_cell TAPCELL_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
 
+# Power recovery gives slack above this margin back to smaller and slower cells, after the clock
+# tree and on the global routes. The margin covers what detailed routing and extraction took
+# from the worst core_clk paths of 1.1 (about 20 ps).
+set power_recovery_margin 30
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -14,3 +14,9 @@ build = "build/rtb"
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# Release 1.2 drops into the place of 1.1: its abstract is that of the 1.1 layout built from its
+# release commit by make release-1.1.
+[frozen]
+start = "build/release-1.1/src/build/rtb_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]

@@ -121,8 +121,10 @@ repair_design
 repair_timing -setup -setup_margin 0
 
 # recover power on paths with slack to spare, then mend setup and hold again
-repair_timing -recover_power 100 -setup_margin $power_recovery_margin
-repair_timing -setup -setup_margin 0
+if {$power_recovery} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -37,8 +37,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -recover_power 100 -setup_margin $power_recovery_margin
-repair_timing -setup -setup_margin 0
+if {$power_recovery} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

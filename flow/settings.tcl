@@ -62,6 +62,9 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # from the worst core_clk paths of 1.1 (about 20 ps).
 set power_recovery_margin 30
 
+# Set POWER_RECOVERY=0 for a trial layout without it, to measure what it gains.
+set power_recovery [expr {[info exists ::env(POWER_RECOVERY)] ? $::env(POWER_RECOVERY) : 1}]
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

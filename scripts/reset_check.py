@@ -160,6 +160,8 @@ def main():
     parser.add_argument("--out", default="build/simchk/reset", help="folder for the runs")
     parser.add_argument("--netlist", help="gate netlist of the top to run instead of the RTL")
     parser.add_argument("--models", help="folder of the kit's cell models, for a netlist")
+    # A changed copy of the RTL shows that the check fails on a fault, for example a clock gate in
+    # front of the FIFO write pointer whose enable is the write alone, without the reset term.
     parser.add_argument("--rtl", help="folder that holds the RTL files instead of the project's root")
     parser.add_argument("--resets", nargs="+", default=RESETS, choices=RESETS)
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)

@@ -278,6 +278,17 @@ $(SIMCHK)/placed.v: $(BUILD)/$(PLACED_STAGE).odb scripts/write_netlist.tcl
 	DB_FILE=$(BUILD)/$(PLACED_STAGE).odb NETLIST_FILE=$@.new $(ROUTE) scripts/write_netlist.tcl > $(SIMCHK)/write_netlist.log 2>&1 || { tail -20 $(SIMCHK)/write_netlist.log; exit 1; }
 	@mv $@.new $@
 
+# Each reset at its minimum length, from a random and from an unknown start, with an access in
+# the first cycle after it, on the RTL or on a netlist (RESET_STARTS=x for the quick netlist runs; a random start takes about 11 minutes a run on a netlist)
+RESET_NETLIST ?= $(BUILD)/synth.v
+RESET_STARTS ?= random x
+.PHONY: reset-check reset-check-netlist
+reset-check:
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_check.py --design $(DESIGN) --out $(SIMCHK)/reset --seed $(SIM_SEED)
+
+reset-check-netlist: $(RESET_NETLIST)
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_check.py --design $(DESIGN) --netlist $(RESET_NETLIST) --out $(SIMCHK)/reset_$(basename $(notdir $(RESET_NETLIST))) --seed $(SIM_SEED) --starts $(RESET_STARTS)
+
 scan-flush: $(SIMCHK)/placed.v
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_flush.py --netlist $< --out $(SIMCHK)/scan --seed $(SIM_SEED)
 

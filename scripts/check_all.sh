@@ -94,6 +94,9 @@ step model python3 -m unittest discover -s model
 # control outputs known after reset, four states
 step xcheck make xcheck
 
+# each reset at its minimum length with an access in the first cycle after it, on the RTL
+step reset make reset-check
+
 # design description, bench, mutants and coverage on the RTL, beside the layout
 start_step function signoff run signoff/rtb.toml --only "${CHECK_FUNCTION:-lock,design,bench,mutants,coverage}" -j 6 --out build/signoff/check-function
 
@@ -121,6 +124,9 @@ step scan make scan-flush
 
 # routed netlist equal to the RTL
 step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
+
+# the reset runs on the routed netlist, from an unknown start
+step reset-netlist make reset-check-netlist RESET_NETLIST=build/equiv/final.v RESET_STARTS=x
 
 # design and function of the base, constraints and taps on the placed design, and the hand-off
 # views written from the routed design and read back

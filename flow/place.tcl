@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_libraries
 read_db $build_dir/floorplan.odb
 read_constraints
@@ -19,6 +20,9 @@ buffer_ports -inputs -outputs
 # Buffer scan_clk by hand. Port buffering skips it, since mode full parks it by case analysis,
 # but it switches in shift.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets scan_clk] -buffer_name scan_clk_input -net_name scan_clk_buffered
+
+# spare groups, after the chains so that they join none
+place_spare_cells
 
 estimate_parasitics -placement
 repair_design

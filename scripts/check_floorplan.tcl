@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source flow/settings.tcl
+source flow/spares.tcl
 set def_file $::env(DEF_FILE)
 set failures 0
 
@@ -218,11 +219,18 @@ proc clock_roots {pin} {
   lsort [dict keys $found]
 }
 
+# Spare flops are in no chain and their scan enable is tied low until an ECO uses them.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spare_flops
+  } else {
+    lappend scan_flops $inst
+  }
 }
-puts "scan: [llength $scan_flops] scan flops"
+puts "scan: [llength $scan_flops] scan flops, $spare_flops spare flops left out"
 if {[llength $scan_flops]} {
   # every scan enable comes from the scan_en port through buffers and inverter pairs
   set enables {}
@@ -293,6 +301,134 @@ set core_roots [lsort -unique [concat {*}[lmap index {0 1 2 3 4 5} { dict get $d
 check [expr {$core_roots eq "clk_lp+clk_sys"}] "chains 0 to 5 on the core clock ($core_roots)"
 check [expr {[dict get $domains 6] eq "nfi_clk"}] "chain 6 on nfi_clk"
 check [expr {[dict get $domains 7] eq "pclk"}] "chain 7 on pclk"
+}
+
+# spare groups: contents, tied inputs, open outputs, reach and share of the cell area
+puts "spares"
+set groups {}
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set inst_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $inst_area}]
+  if {[regexp {^spare_g(\d+)_} [$inst getName]] && [string match $spare_pattern [$inst getName]]} {
+    dict lappend groups [lindex [split [$inst getName] _] 1] $inst
+    set spare_area [expr {$spare_area + $inst_area}]
+  }
+}
+if {$placed_cells == 0} {
+  check [expr {[dict size $groups] == 0}] "no spare group before placement ([dict size $groups] found)"
+} else {
+  set expected [lsort [lmap entry [concat [spare_masters $spare_gate_row] [spare_masters $spare_flop_row]] { lindex $entry 2 }]]
+  set wrong_contents {}
+  set wrong_pins {}
+  set centres {}
+  dict for {group members} $groups {
+    set masters [lsort [lmap inst $members { [$inst getMaster] getName }]]
+    if {$masters ne $expected} { lappend wrong_contents $group }
+    set tie [$block findInst spare_${group}_tielo]
+    set tie_net [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm [lindex $tie_low 1]] getNet]}]
+    set x0 1e30
+    set y0 1e30
+    set x1 -1e30
+    set y1 -1e30
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      if {$inst eq $tie} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} continue
+        set net [$pin getNet]
+        if {[$pin isInputSignal]} {
+          set ok [expr {$tie_net ne "NULL" && $net eq $tie_net}]
+        } else {
+          set ok [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}]
+        }
+        if {!$ok} { lappend wrong_pins "[$inst getName]/[[$pin getMTerm] getName]" }
+      }
+    }
+    if {$tie_net ne "NULL"} {
+      foreach pin [$tie_net getITerms] {
+        if {[lsearch -exact $members [$pin getInst]] < 0} { lappend wrong_pins "[$tie_net getName] reaches [[$pin getInst] getName]" }
+      }
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  check [expr {[dict size $groups] > 0 && ![llength $wrong_contents]}] \
+    "[dict size $groups] spare groups, each of [llength $expected] cells ([llength $wrong_contents] differ) [lrange $wrong_contents 0 3]"
+  check [expr {![llength $wrong_pins]}] "spare inputs tied low in their group, outputs open ([llength $wrong_pins] pins differ) [lrange $wrong_pins 0 3]"
+
+  # nearest group of every standard cell, searched in bins as wide as the reach
+  set bin [expr {$spare_reach * $dbu}]
+  set bins {}
+  foreach centre $centres {
+    lassign $centre x y
+    dict lappend bins [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]] $centre
+  }
+  set farthest 0.0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match $spare_pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e30
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {int($x / $bin) + $dx}] [expr {int($y / $bin) + $dy}]]
+        if {![dict exists $bins $key]} continue
+        foreach centre [dict get $bins $key] {
+          set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+      }
+    }
+    if {$nearest > $bin} {
+      foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  set farthest [expr {min($farthest, 1e9) / $dbu}]
+  check [expr {[llength $centres] && $farthest <= $spare_reach}] \
+    [format "every cell within %.0f um of a spare group (farthest %.1f um, %s)" $spare_reach $farthest $farthest_cell]
+  set share [expr {100.0 * $spare_area / $cell_area}]
+  check [expr {$share >= 0.7 && $share <= 1.5}] \
+    [format "spare cells %.1f um2, %.2f%% of %.1f um2 of cells (0.7%% to 1.5%%)" $spare_area $share $cell_area]
+
+  # starting utilization of the floorplan beside this DEF, with the spare cells added
+  set floorplan_def [file join [file dirname $def_file] floorplan.def]
+  set start_area 0.0
+  set components 0
+  if {[file readable $floorplan_def]} {
+    set db [ord::get_db]
+    set masters {}
+    set in_components 0
+    set channel [open $floorplan_def]
+    while {[gets $channel line] >= 0} {
+      if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
+      if {[string match "END COMPONENTS*" $line]} break
+      if {!$in_components || ![regexp {^\s*- \S+ (\S+)} $line -> name]} continue
+      if {![dict exists $masters $name]} {
+        set master [$db findMaster $name]
+        dict set masters $name [expr {$master eq "NULL" || [string match TAPCELL* $name] ? 0.0 : [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+      set start_area [expr {$start_area + [dict get $masters $name]}]
+      incr components
+    }
+    close $channel
+  }
+  set start_fill [expr {100.0 * ($start_area + $spare_area) / [microns [$core dx]] / [microns [$core dy]]}]
+  check [expr {$components > 0 && round($start_fill) == 62}] \
+    [format "starting utilization with the spare cells %.1f%% (62%% to the nearest point; %d components of %s)" $start_fill $components $floorplan_def]
 }
 
 if {$failures} {

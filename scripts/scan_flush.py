@@ -24,6 +24,9 @@ KIT_MODELS = [
 BENCH = "tests/sim/rtb_scan_tb.sv"
 
 SCAN_FLOP = re.compile(r"^SDFH")
+# Spare cells (flow/spares.tcl) stay unused until an ECO. Their flops are in no chain, with
+# every input tied low and QN open, so they are left out of the chains and not shifted.
+SPARE_CELL = re.compile(r"^spare_g\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -207,9 +210,11 @@ def main():
     # trace the chains in the netlist
     say(f"reading {args.netlist}")
     cells, pins, drivers, loads, aliases = parse_netlist(args.netlist, design["top"])
-    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell)}
+    spare_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell) and SPARE_CELL.match(name)}
+    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell)} - spare_flops
     clock_gates = [name for name, cell in cells.items() if CLOCK_GATE.match(cell)]
-    say(f"{len(cells)} instances, {len(scan_flops)} scan flops, {len(clock_gates)} clock gates")
+    say(f"{len(cells)} instances, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops left out, "
+        f"{len(clock_gates)} clock gates")
 
     # A clock gate that scan_mode cannot open stops the shift of every flop behind it.
     gates, gated_flops = untestable_gates(cells, pins, drivers)
@@ -222,6 +227,9 @@ def main():
     on_chain = set()
     for index in range(CHAINS):
         flops, inverters, buffers = trace_chain(index, cells, pins, loads, aliases)
+        spares = spare_flops.intersection(flops)
+        if spares:
+            raise CheckError(f"chain {index} passes {len(spares)} spare flops, such as {sorted(spares)[0]}")
         twice = on_chain.intersection(flops)
         if twice:
             raise CheckError(f"chain {index} shares {len(twice)} flops with an earlier chain")

@@ -52,6 +52,10 @@ BACKGROUND = 0xffffff
 MACRO_FILL = 0xdde1e6
 INK = 0x202020
 REGION_OUTLINE = 0xd81b9c
+SPARE_MARK = 0x000000
+
+# Spare cells of flow/spares.tcl, drawn as one mark a group rather than by unit
+SPARE_CELL = re.compile(r"^spare_g(\d+)_")
 
 
 def rgb(value):
@@ -424,10 +428,14 @@ def main():
     # Sort the instances into macros, logic and physical cells.
     macros = []
     logic = []
+    spares = collections.defaultdict(list)
     for name, (master, _, _, _) in design.cells.items():
         kind = masters[master]["class"]
+        spare = SPARE_CELL.match(name)
         if kind.startswith("BLOCK"):
             macros.append(name)
+        elif spare:
+            spares[spare.group(1)].append(name)
         elif kind.startswith("CORE") and "SPACER" not in kind and "WELLTAP" not in kind:
             logic.append(name)
     units = assign_units(design, logic)
@@ -473,6 +481,16 @@ def main():
                 canvas.outline(left - 2, top - 2, right + 2, bottom + 2, REGION_OUTLINE, width=2)
         print(f"picture: outlined {kind.lower()} {name}")
 
+    # Mark each spare group at its middle.
+    for group, names in spares.items():
+        box = db.Box()
+        for name in names:
+            box += cell_box(design, masters, name)
+        x, y = round(frame.x(box.center().x)), round(frame.y(box.center().y))
+        canvas.rectangle(x - 3, y - 3, x + 4, y + 4, BACKGROUND)
+        canvas.rectangle(x - 2, y - 2, x + 3, y + 3, SPARE_MARK)
+    print(f"picture: marked {len(spares)} spare groups of {sum(len(names) for names in spares.values())} cells")
+
     # Mark the pins on their edges.
     canvas.outline(die_left - 1, die_top - 1, die_right + 1, die_bottom + 1, INK)
     counts = draw_pins(canvas, frame, design)
@@ -497,6 +515,10 @@ def main():
     y += 17
     canvas.outline(x, y - 9, x + 12, y, REGION_OUTLINE, width=2)
     canvas.text("mux region", x + 18, y, 9, INK)
+    y += 17
+    canvas.rectangle(x + 2, y - 8, x + 9, y - 1, BACKGROUND)
+    canvas.rectangle(x + 3, y - 7, x + 8, y - 2, SPARE_MARK)
+    canvas.text("spare group", x + 18, y, 9, INK)
 
     # Die size
     canvas.text(f"{design.die.width() / design.dbu:.2f} um wide", x, die_bottom - 17, 9, INK)

@@ -305,12 +305,16 @@ check [expr {[dict get $domains 7] eq "pclk"}] "chain 7 on pclk"
 
 # spare groups: contents, tied inputs, open outputs, reach and share of the cell area
 puts "spares"
+# Fill, decap and tap cells count neither as cell area nor as cells to reach.
+proc physical_only {master} {
+  expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}
+}
 set groups {}
 set spare_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [physical_only $master]} continue
   set inst_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $inst_area}]
   if {[regexp {^spare_g(\d+)_} [$inst getName]] && [string match $spare_pattern [$inst getName]]} {
@@ -373,7 +377,7 @@ if {$placed_cells == 0} {
   set farthest 0.0
   set farthest_cell ""
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match $spare_pattern [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock] || [physical_only [$inst getMaster]] || [string match $spare_pattern [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]

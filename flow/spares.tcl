@@ -4,7 +4,7 @@
 # in no scan chain, every input is tied low and every output is open until an ECO uses them.
 set spare_pattern spare_g*
 
-# group contents, gates in one row and the tie cell and flops in the row below
+# contents of a group, gates in one row and the tie cell and flops in the row below
 # The kit has no 2:1 mux. AO22 with one of the group's inverters on the select stands in.
 set spare_gate_row {
   nand2 NAND2x1_ASAP7_75t_R 2
@@ -42,13 +42,13 @@ proc spare_masters {row} {
 }
 
 proc spare_row_sites {row} {
-  global site_width
+  global site_width dbu
   set width 0.0
   foreach entry [spare_masters $row] {
     set master [[ord::get_db] findMaster [lindex $entry 2]]
     set width [expr {$width + [$master getWidth]}]
   }
-  expr {int(round($width / ($site_width * 1000.0)))}
+  expr {int(round($width / ($site_width * $dbu)))}
 }
 
 # Take the intervals in blocked out of the sorted intervals in free.
@@ -70,8 +70,8 @@ proc subtract_intervals {free blocked} {
   return $free
 }
 
-# Free intervals of every row by its y: rows less blockages, regions, fixed cells and the
-# macros with their halos. The rows are also kept whole, as the area the groups must reach.
+# Find the free intervals of every row, keyed by its y, with blockages, regions, fixed cells and
+# the macros with their halos taken out. The whole rows are kept too, as the area to reach.
 proc spare_free_rows {} {
   global block dbu macro_halo spare_rows spare_free spare_row_orient
   set spare_rows {}
@@ -189,7 +189,7 @@ proc spare_group {index row_y slot_x width} {
   lappend spare_groups [list [expr {$slot_x + $width / 2.0}] [expr {$row_y + $spare_row_height}]]
 }
 
-# the largest distance from a point of the rows to its nearest group, and that point
+# Find the point of the rows farthest from its nearest group, and that distance in microns.
 proc spare_farthest {} {
   global spare_rows spare_groups spare_sample_step dbu spare_reach
   set bin [expr {$spare_reach * $dbu}]
@@ -244,7 +244,7 @@ proc place_spare_cells {} {
   set spare_site_left [$core xMin]
   set width [expr {max([spare_row_sites $spare_gate_row], [spare_row_sites $spare_flop_row]) * $spare_site}]
 
-  # tiles of the grid and their share of cells from the hot units
+  # measure each tile's share of cells from the hot units
   # Synthesis numbers most cells, so the share is taken of the cells that keep a unit's path.
   set columns [expr {max(1, int(round([$core dx] / ($spare_pitch * $dbu))))}]
   set tile_rows [expr {max(1, int(round([$core dy] / ($spare_pitch * $dbu))))}]
@@ -254,12 +254,11 @@ proc place_spare_cells {} {
   set hot_area {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || ![string match u_* [$inst getName]]} continue
     set box [$inst getBBox]
     set column [expr {min($columns - 1, max(0, int(([$box xCenter] - [$core xMin]) / $tile_width)))}]
     set tile_row [expr {min($tile_rows - 1, max(0, int(([$box yCenter] - [$core yMin]) / $tile_height)))}]
     set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {![string match u_* [$inst getName]]} continue
     dict incr area [list $column $tile_row] [expr {int($cell_area)}]
     foreach pattern $spare_hot_units {
       if {[string match $pattern [$inst getName]]} {
@@ -269,7 +268,8 @@ proc place_spare_cells {} {
     }
   }
 
-  # grid points, four to a tile in the hot units; points off the rows are left to the fill below
+  # set the grid points, four to a tile in the hot units
+  # Points off the rows are skipped, and the groups added for reach below cover their area.
   set points {}
   set hot_tiles 0
   for {set column 0} {$column < $columns} {incr column} {
@@ -353,7 +353,6 @@ proc place_spare_cells {} {
   close $out
 }
 
-# whether a point lies on a row
 proc spare_on_rows {x y} {
   global spare_rows spare_row_height
   dict for {row_y spans} $spare_rows {

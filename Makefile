@@ -60,7 +60,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	@grep -h "^floorplan:\|^fence\|^clock mux:\|^scan:" $(BUILD)/logs/floorplan.log || true
 
 $(BUILD)/place.inputs: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl,$(ROUTER_VERSION))
 
 $(BUILD)/placed.odb: $(BUILD)/place.inputs
 	$(ROUTE) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -20 $(BUILD)/logs/place.log; exit 1; }

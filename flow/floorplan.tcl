@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 # swap in the scan flops ahead of sizing, since they are what will be placed
 swap_scan_flops
 
-# size the core for the starting utilization at a 2:1 outline
+# Keep the outline of the layout that this one replaces, and report the starting utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,13 +25,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set margins [expr {$core_margin * (1 + $aspect_ratio)}]
-set die_height [expr {($margins + sqrt($margins * $margins - $aspect_ratio * (4 * $core_margin * $core_margin - $core_area))) / $aspect_ratio}]
-set rows [expr {2 * int(ceil(($die_height - 2 * $core_margin) / $row_height / 2))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \

@@ -85,8 +85,10 @@ set mode_constraints {
 }
 
 # floorplan
-set utilization 0.62
-set aspect_ratio 2.0
+# The outline is that of release 1.1, which was sized for 62% utilization at a 2:1 aspect from
+# its synthesized areas. Release 1.2 replaces 1.1 in place, so its outline is fixed.
+set core_sites 5115
+set core_rows 506
 set core_margin 2.16
 set row_height 0.27
 set site_width 0.054

@@ -22,7 +22,7 @@ proc microns {value} {
 
 # flow settings against the targets
 puts "settings"
-check [expr {abs($utilization - 0.62) < 1e-6}] "starting utilization set to 62% ($utilization)"
+check [expr {$core_sites == 5115 && $core_rows == 506}] "outline of release 1.1 kept, $core_sites sites by $core_rows rows"
 foreach {name range} [list signal $signal_layers clock $clock_layers] {
   regexp {^M(\d+)-M(\d+)$} $range -> lowest highest
   check [expr {$lowest >= 1 && $highest <= 7}] "$name layers $range within M1-M7"

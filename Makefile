@@ -23,7 +23,7 @@ export NETLIST := $(BUILD)/synth.v
 
 MODE_SDC_FILES := constraints/rtb_full.sdc constraints/rtb_low.sdc constraints/rtb_shift.sdc
 
-.PHONY: synth floorplan place cts route gds picture grid-picture check-floorplan check-slvt check-clocks clean-flow FORCE
+.PHONY: synth floorplan place cts route gds picture grid-picture check-floorplan check-utilization check-slvt check-clocks clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -166,6 +166,10 @@ check-floorplan: $(BUILD)/$(PLACED_STAGE).odb
 	@for stage in $(CHECK_STAGES); do \
 	  DEF_FILE=$(BUILD)/$$stage.def openroad -exit -no_init scripts/check_floorplan.tcl || exit 1; \
 	done
+
+# The starting utilization with the spare cells, apart from the other floorplan checks
+check-utilization: $(BUILD)/placed.odb
+	CHECK_UTILIZATION=1 DEF_FILE=$(BUILD)/placed.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-slvt: $(BUILD)/$(PLACED_STAGE).odb
 	python3 scripts/slvt_share.py $(BUILD)/$(PLACED_STAGE).def

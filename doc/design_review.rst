@@ -267,3 +267,44 @@ cuts a fill because IDLE needs both paths idle with no page held, a mode switch
 during a drain, which changes neither the run state nor the group state, STOP
 while STOPPING, STOPPED or IDLE, and STATUS bit 0, which shows STOPPING as
 RUNNING.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds clock gates, power recovery and spare cells to the function of
+1.1. One reviewer worked cases through that plan and its seams with the rest of
+the design, and found three faults. The plan was changed for each before the RTL
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clock gate enabled only by its bank's load condition stops the bank's synchronous reset. At power-up with ``rst_core_n`` held, the ungated valid flops clear, the gate of the scheduler's group table stays shut, and the 48 group states stay unknown. In the first cycle after reset the earliest-deadline choice reads them, and in silicon a group that reads ready is filled from HMB pages never written. An nfi reset leaves gated FIFO pointers uncleared in the same way.
+     - critical
+     - A gate's enable is its bank's load condition or its domain's synchronous reset. The 50 ns minimum reset gives every gate at least two edges while the reset it sees is asserted (specification, section Resets). A register that carries an early enable resets to the open state.
+     - ``make reset-check``: each reset alone and all three together at 50 ns, from a random and from an unknown start, in modes full and low, with an access on every port in the first cycle after each, then a whole group through the block. ``make reset-check-netlist`` runs the same bench on the synthesized and routed netlists, and ``make xcheck`` checks that no control output is unknown after reset. The reset runs fail on a scratch copy of the RTL whose input FIFO write pointer, or whose group table, is gated by its load condition alone. ``make xcheck`` alone does not catch that fault, because the four-state model of the gate passes an edge on an unknown enable.
+   * - P2
+     - A target on the total power (158.5 mW, 10% below 176.1 mW) is met by the gates on the SRAM clocks alone. The views charge every clock edge, and the SRAMs are enabled in only part of the cycles, so a build with every register gate stuck open would still pass.
+     - major
+     - The target is on the standard-cell part, at most 50.9 mW (10% below the 56.5 mW of 1.1), with the new gates counted in it. The total and the SRAM part are reported before and after, the SRAM part as an estimate that rests on the views.
+     - Sign-off ``power`` on the workload before and after each class of fix, with the standard-cell part read from its report by ``make power-report`` (``scripts/power_report.py``).
+   * - P3
+     - Spare flops that are not scan flops break full scan once an ECO uses one. A metal-only ECO that adds a register to a lane wires a spare flop to a core_clk leaf, where it works in no chain, so the ECO fails the chain check or gives up full scan.
+     - major
+     - Spare flops are the design's scan flop (``SDFHx1``), with D, SI, SE and the clock tied low, so an ECO can link a used flop into a chain of its domain by metal alone.
+     - The chain check of ``make check-floorplan`` and ``make scan-flush`` on the 1.2 layout, which pass with the spare flops in no chain. Linking a spare flop into a chain is left to the first metal-only ECO on 1.2 and has not been run.
+
+The same pass found these sound: one more clock gate level within the 380 ps
+insertion delay, and spare-group reach at about 1% of the cell area. It also
+rested on one wrong premise. The plan took the dictionary entries and the clock
+mux to be the only gated registers of 1.1, but synthesis of 1.1 had already added
+519 gates of its own, so 16,092 of its 24,074 flops were behind a gate. The
+register gates of 1.2 therefore act on the banks that synthesis had left ungated
+(run r18).

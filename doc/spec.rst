@@ -246,6 +246,38 @@ model of the single-port SRAM ORs each write into the old word and reads X while
 disabled. The project therefore has its own models of both in ``macros/``, under
 the macros' names, and every simulation uses them.
 
+Clock gating
+------------
+
+A register bank that holds its value for many cycles is clocked through a clock
+gate instead of a hold mux. Each gate is the wrapper ``rtb_clock_gate`` around the
+PDK's integrated clock gate, and its test enable is ``scan_en``, so that shift
+clocks every scan flop and capture tests each gate's enable. A gated bank loads
+its next value on every edge that its gate passes, so a gate whose enable is stuck
+high changes what the bank holds.
+
+A gate's enable is the bank's load condition or its domain's synchronous reset.
+Every register behind a gate therefore sees the edges that reset it, as an ungated
+register does. An enable that would settle late in its cycle is registered one
+cycle earlier, and that register resets to 1, so that the gate is open while the
+domain is in reset. Each SRAM clock has a gate of its own in the SRAM wrapper,
+enabled by that port's enable, so that a macro sees a clock edge only when it is
+accessed. Its read data holds between accesses either way.
+
+============================================= ===== ==========================================
+Gates (synthesis of release 1.2)              Count Registers or macros behind them
+============================================= ===== ==========================================
+Dictionary entries, one per entry             128   8,192 flops
+Register banks, written in the RTL            94    8,272 flops, 19 to 543 a gate
+Register banks, added by synthesis            297   4,366 flops, registers of 8 bits or more with one enable
+SRAM ports                                    26    10 single-port SRAMs, both ports of 8 register files
+Clock mux legs                                2     the core clock
+============================================= ===== ==========================================
+
+In all, 20,830 of the 24,074 flops are behind a gate. Most of the rest load on
+every edge of their clock, such as the two pass-through stages (1,088 flops), or
+are synchronizers, Gray pointers and single flags, which are never gated.
+
 Staging
 -------
 
@@ -448,7 +480,9 @@ domain's view of a core reset, which must sample the reset on at least one pclk
 edge (10 ns). Every reset input must be held low for at least 50 ns while all
 clocks run. That covers at least four pclk edges, 30 cycles of clk_lp and 40 of
 nfi_clk, so every view is asserted for several cycles of its own clock and every
-pipeline and handshake that it must clear sees it. The effect of each reset,
+pipeline and handshake that it must clear sees it. The same length lets every clock gate
+pass at least two edges while its domain's reset, or its view of another domain's
+reset, is asserted, so gated banks reset like the others. The effect of each reset,
 alone and together, is specified in the interface document.
 
 Floorplan
@@ -500,6 +534,39 @@ Macros and regions are placed along the data flow:
   and M6, over the macros on M6, with repeaters in the channels between macros.
 * The power grid has M1 rails, straps on M2 to M7 where needed, and a mesh on M8
   and M9, which carry no signals. Signal routing stops at M7.
+
+Spare cells
+-----------
+
+Spare cells let a fix after tape-out be a metal-only ECO. They stand in groups of
+13 cells over the whole standard-cell area, placed after the scan chains are
+stitched, so that they are in no chain:
+
+=========================== ===== ============================================
+Cell                        Count Use in an ECO
+=========================== ===== ============================================
+``NAND2x1``, ``NOR2x1``     2, 2  logic
+``INVx1``, ``BUFx2``        2, 1  logic and repeaters
+``AOI22x1``, ``OAI22x1``    1, 1  logic
+``AO22x1``                  1     2:1 mux, with one of the inverters on the select
+``SDFHx1``                  2     registers, linked into a chain of their domain
+``TIELOx1``                 1     drives every input of the group
+=========================== ===== ============================================
+
+Every cell is RVT. Every input, the flops' clock, D, SI and SE pins included, is
+tied to the group's tie cell, and every output is open, so that the spares add no
+load to a clock tree or a net. The kit has no 2:1 mux cell, so the AO22 stands in.
+A flop that an ECO puts to use is linked into a chain of its domain by metal alone,
+with scan in from its neighbour and scan enable from ``scan_en``, so full scan
+survives the ECO. Spare cells are named ``spare_g<group>_<cell>_<index>``, and the
+floorplan check and the scan flush know them by that name.
+
+The groups stand on a grid of about 28 um. Tiles where the compression lanes, the
+packer, the unpacker or the scheduler hold three quarters of the cells get four
+groups instead of one, because logic fixes are most likely there, and groups are
+added until every point of the rows lies within 20 um of one. Every cell is then
+within 25 um of a group after placement. The spare cells take about 1% of the
+cell area.
 
 Timing budget
 -------------

@@ -117,6 +117,7 @@ step clocks make check-clocks STAGE=final
 
 # floorplan, scan and Vt targets
 step floorplan make check-floorplan
+step utilization make check-utilization
 step slvt make check-slvt
 
 # shift through every scan chain of the placed netlist

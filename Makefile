@@ -53,7 +53,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@grep -h "FLOW-040" $(BUILD)/logs/synth.log || true
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pins_release_1_1.tcl flow/pdn.tcl,$(ROUTER_VERSION))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(ROUTE) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }

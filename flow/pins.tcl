@@ -1,24 +1,21 @@
 # Pin placement
 
-proc port_names {patterns} {
-  lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+# Keep the pin shapes of release 1.1, which this layout replaces in place.
+proc pin_shape {name layer x0 y0 x1 y1} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pins: no port $name in the netlist" }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
 }
+source flow/pins_release_1_1.tcl
 
-# west: flash-side FIFOs and the pass-through input
-set_io_pin_constraint -pin_names [port_names {wp_in_* wp_out_* rr_in_*}] -region left:*
-
-# east: AXI4 and the pass-through output
-set_io_pin_constraint -pin_names [port_names {axi_* rr_out_*}] -region right:*
-
-# north: clocks, mux select, resets, APB and scan
-set_io_pin_constraint -pin_names [port_names {core_clk_sel* rst_* apb_* scan_mode scan_en scan_in* scan_out*}] -region top:*
-
-# Put the clock pins in a window above the core clock mux.
-set middle [expr {$mux_x + $mux_width / 2.0}]
-set clock_window [format "top:%.2f-%.2f" [expr {$middle - 12.0}] [expr {$middle + 12.0}]]
-set_io_pin_constraint -pin_names {clk_sys clk_lp scan_clk nfi_clk pclk} -region $clock_window
-set_io_pin_constraint -pin_names {clk_sys clk_lp scan_clk nfi_clk pclk} -group -order
-
-# Signals stop at M7. The side edges take M4 and M6, the north edge M5 and M7, and the south
-# edge takes no pins.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude bottom:* -corner_avoidance 4
+# check that every signal port has its pin
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] != 1} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "pins: [llength $unplaced] ports without exactly one pin: [lrange $unplaced 0 9]" }
+puts "pins: [llength [$block getBTerms]] ports, shapes of release 1.1"

@@ -112,10 +112,11 @@ set sync_first_stage_pattern *first_stage*
 # scan
 set scan_chains {core_clk 6 nfi_clk 1 pclk 1}
 
-# Spread the cells as far as the placer takes them. It raises 62% to the least density that
-# it can reach here. At 70% the global route ran about 150 tracks over capacity in the strip
-# between the staging rows.
-set place_density 0.62
+# Spread the cells evenly over the core. With the fewer cells of the gated registers, a target
+# of 62% packed them and left the channel between the staging rows to through wires, and the
+# first global route ran 164 tracks over capacity beside the fourth staging column; evenly
+# spread, it ran 5 over. PLACE_DENSITY sets another target for a trial layout.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : "uniform"}]
 
 # Clock wires are timed on M5, which has a third of the resistance that the platform assumes
 # for clock nets.

@@ -392,6 +392,24 @@ The clock mux flops and the reset synchronizers, 28 registers in all, are not sc
 (floorplan log, "scan: 24064 flops swapped, 28 registers left out"). The chains are stitched
 in the layout, so the RTL holds ``scan_out`` low and only the routed netlist shifts.
 
+Spare cells for ECOs
+--------------------
+
+The layout holds 90 groups of spare cells for a metal-only ECO, each of two ``NAND2x1``, two
+``NOR2x1``, two ``INVx1``, a ``BUFx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` (the 2:1
+mux, with one of the inverters on its select) and two ``SDFHx1`` scan flops, all RVT. Every
+standard cell lies within 20 um of a group. A cell of group *g* is named
+``spare_g<g>_<cell>_<index>`` (for example ``spare_g012_nand2_0``), and every input of the
+group, the flops' clock, D, SI and SE pins included, is on the net ``spare_g<g>_tie`` from its
+``TIELOx1``. Every output is open.
+
+To use a spare cell, you take its inputs off the tie net and its output to the loads, and route
+only the changed nets. A spare flop that you put to use must also join a scan chain of its
+clock domain: its SE pin goes to ``scan_en``, its SI pin to the output of the flop before it in
+the chain, and the next flop's SI pin to its QN output. The chain then grows by one flop and
+its inversion changes, so the test program must be written again. Its clock pin goes to a leaf
+of its domain's clock tree, whose skew you must then check.
+
 Power
 -----
 

@@ -162,3 +162,19 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - not run
      - not run
      - as r17
+   * - `r19 <r19_release_1_1_rebuilt.rst>`_
+     - release 1.1 built again from commit d8311ca by make release-1.1; both routed DEFs byte for byte those of r17
+     - as r17
+     - as r17
+     - as r17
+     - as r17
+     - as r17
+     - as r17
+   * - `r20 <r20_spare_cells.rst>`_
+     - spare cells of 1.2: 90 groups of 13 cells, every cell within 19.9 um of a group, 1.02% of the cell area
+     - see r22
+     - see r22
+     - see r22
+     - see r22
+     - see r22
+     - 153.5 um2 of spare cells

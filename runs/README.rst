@@ -171,7 +171,7 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - as r17
      - as r17
    * - `r20 <r20_spare_cells.rst>`_
-     - spare cells of 1.2: 90 groups of 13 cells, every cell within 19.9 um of a group, 1.02% of the cell area
+     - spare cells of 1.2: 90 groups of 13 cells, every cell within 19.9 um of a group after routing, 1.02% of the cell area after placement
      - see r22
      - see r22
      - see r22

@@ -15,13 +15,13 @@ nets are dont_touch. The flops are left free, because a dont_touch flop stops th
 The grid is 10 by 5 tiles of 27.6 by 27.3 um. A tile where the compression lanes, the packer,
 the unpacker or the scheduler hold three quarters of the named cells gets four groups, and
 groups are added until every point of the rows is within 20 um of one, so that every cell lies
-within 25 um after the later moves of placement. From the placement log of the 1.2 layout
-(build/xr, commit 49304bf):
+within 25 um after the later moves of placement. From the placement log of the release layout
+of 1.2 (run r22, RTL of commit 20645b1):
 
 .. code-block:: text
 
-   spares: grid of 10 x 5 tiles, 27.62 x 27.32 um, 16 of them split in four for the hot units
-   spares: 90 groups, 69 on the grid and 21 added for reach, 153.5 um2, 1.03% of 14977.8 um2 of cells
+   spares: grid of 10 x 5 tiles, 27.62 x 27.32 um, 17 of them split in four for the hot units
+   spares: 90 groups, 70 on the grid and 20 added for reach, 153.5 um2, 1.02% of 15008.8 um2 of cells
    spares: every point of the rows within 19.4 um of a group
 
 The floorplan check (``make check-floorplan``) counts the groups and their cells, checks that
@@ -32,14 +32,14 @@ standard cell to the nearest group, and the spare share of the cell area:
 Check                               Placed layout      Routed layout
 =================================== ================== ==================
 Groups of 13 cells                  90                 90
-Farthest cell from a group          19.9 um            19.9 um
+Farthest cell from a group          19.7 um            19.9 um
 Spare cells, share of the cell area 153.5 um2, 1.02%   153.5 um2, 0.95%
 Spare flops outside the chains      180                180
 =================================== ================== ==================
 
 The check failed as it should on a placed DEF with the 35 groups of the north-west quarter
 deleted (farthest cell 89.4 um, share 0.57%). The scan flush (``make scan-flush``) leaves the
-spare flops out by name and shifted all 24,064 chain flops of the first 1.2 layout without a
+spare flops out by name and shifted all 24,064 chain flops of the release layout without a
 mismatch. The equivalence proofs (``make equiv``) passed with the spares in the netlist, which
 reports them as unpaired registers. The sign-off needs no entry for them.
 

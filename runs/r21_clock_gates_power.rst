@@ -37,16 +37,18 @@ Fix
 Results
 -------
 
-Sign-off ``power`` at TT, mode full, on test=workload from 360,676 to 380,697 ns. The two trial
+Sign-off ``power`` at TT, mode full, on test=workload from 360,676 to 380,697 ns. The trial
 layouts had the pin placer and the 62% density of the 1.1 flow and no spare cells. The outline
-of x1 was sized from its cell area (280.37 by 140.94 um), that of xc is the outline of 1.1. The
-release layout of 1.2 is in run r22.
+of x1 was sized from its cell area (280.37 by 140.94 um), that of xb and xc is the outline of
+1.1. xb and xc share synthesis, floorplan and placement, and xb was built with
+``POWER_RECOVERY=0``. The release layout of 1.2 is in run r22.
 
 =========================================== ========== ========== ========== ========== ======== ========
 Layout                                      Clock      Sequential Combin.    Std cells  Macros   Total
 =========================================== ========== ========== ========== ========== ======== ========
 1.1, run r17 (ECO 1 layout)                 13.40 mW   21.23 mW   21.90 mW   56.53 mW   119.56   176.09
 SRAM gates and recovery (6eac471, x1)       13.64 mW   21.19 mW   22.59 mW   57.42 mW   97.67    155.10
+All gates, no recovery (143b281, xb)        10.01 mW   15.72 mW   19.94 mW   45.67 mW   97.57    143.24
 All gates and recovery (143b281, xc)        10.02 mW   15.80 mW   19.92 mW   45.74 mW   97.58    143.32
 =========================================== ========== ========== ========== ========== ======== ========
 
@@ -61,15 +63,15 @@ inferred gates), and the combinational cells 2.7 mW with the hold muxes. By unit
 crossbar fell from 2.92 to 1.89 mW, the scheduler from 1.65 to 0.48, the AXI master from 1.19
 to 0.69, the spill path from 7.36 to 6.29 and the fill path from 5.19 to 4.12 mW.
 
-Power recovery gained nothing measurable on its own: the first trial layout, with the SRAM
-gates and recovery, drew 0.9 mW more in standard cells than 1.1, within what a new placement
-moves. Recovery works at the slow corner and mostly trades threshold voltage for slack, while
-leakage is only 0.1 mW at TT.
+Power recovery gained nothing measurable. On the same placement, the layout with it (xc) drew
+45.74 mW in standard cells and the layout without it (xb) 45.67 mW. Recovery trades the slack
+of the slow corner for smaller cells and higher thresholds, and at TT the leakage that it
+lowers is only 0.12 mW, while the switching of the resized cells stays. The flow keeps it,
+because it leaves the timing targets met and costs no power, and its 30 ps margin keeps setup
+at SS positive after routing.
 
 What was not run
 ----------------
 
-* A layout with all gates and without recovery (build/xb, ``POWER_RECOVERY=0``) was routed,
-  and its power run had not ended when this record was written.
 * The trial layouts were measured for power only. Their timing is that of the flow.
 * Only the workload in mode full at TT, as the sign-off measures it.

@@ -5,9 +5,11 @@ The block is delivered as one flat hard macro, ``rtb``, placed and routed in ASA
 signal routing on M2 to M7. M8 and M9 carry only its power mesh. The M8 straps stand every
 5.4 um and cover most of the block, so join your grid to the block's supply pins, which are its
 M9 straps (1.6 um every 21.6 um), and run no M8 of your own across it. The figures
-below come from the whole sign-off run of commit 35090e5 (run r10), and each names the
-report or log that gave it. Release 1.0 (commit 8874959, run r12) rebuilt the same layout,
-and its sign-off and project checks gave the same figures.
+below come from the sign-off run of release 1.1 (run r17) unless a section names the layout of
+1.2. Release 1.2 keeps the outline, pins, pin shapes and pin order of 1.1, which the sign-off's
+frozen check compares (run r22), so the outline and pins of its LEF abstract are those of 1.1 and
+it drops into the same place. Its function and ports are those of 1.1. It adds clock gates, which
+lower its power, and spare cells for metal-only ECOs (section Spare cells for ECOs).
 
 Outline and pins
 ----------------
@@ -359,9 +361,9 @@ Input         In function In test
 ``scan_mode`` tie low     High selects ``scan_clk`` for every clock root and holds the two leg gates
                           of the core clock mux open. Each reset input then reaches its domain without
                           a clock edge.
-``scan_en``   tie low     Test enable of every scan flop and of every other clock gate, the 519
+``scan_en``   tie low     Test enable of every scan flop and of every other clock gate, the 297
                           gates that synthesis infers from register enables included (floorplan
-                          log). High shifts
+                          log of 1.2). High shifts
                           every flop on each rising edge of ``scan_clk``. Low lets the gates follow
                           their functional enables, so capture tests them, and the block works on
                           ``scan_clk`` with pages sent and received (bench run ``scan_clock``). Time it

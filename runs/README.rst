@@ -178,3 +178,19 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - see r22
      - see r22
      - 153.5 um2 of spare cells
+   * - `r21 <r21_clock_gates_power.rst>`_
+     - clock gates and power recovery on trial layouts: standard cells 57.4 mW with the SRAM gates, 45.7 mW with every gate, 45.7 mW without recovery
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - trial layouts
+   * - `r22 <r22_layout_1_2.rst>`_
+     - the layout of 1.2: pins and outline of 1.1, uniform density; own checks passed, sign-off with --record under way
+     - +10.1 ps (flow); sign-off slack passed
+     - 0
+     - +8.0 ps (flow); sign-off slack passed
+     - 4 and 3 tracks (open)
+     - 0
+     - 153.5 um2 of spare cells

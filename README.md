@@ -4,26 +4,77 @@ Ponderosa-RTB is the foggy-fine retention buffer of a DRAM-less QLC SSD controll
 each foggy page from the write-path sequencer, compresses it losslessly in 4 KB chunks with
 four dictionary lanes, spills it to the host memory buffer over a 256-bit AXI4 master, and
 prefetches it back, earliest deadline first, before each die's fine program. It is one flat
-level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 76,390 cells
+level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 72,190 cells
 after synthesis and 18 SRAMs, and three modes (full, low, shift) on one netlist and layout.
 It holds 768 pages, three wordline slots for each of 16 dies (section Wordline slots below).
 Because the design is one level, its timing is flat: the sign-off timing of `rtb` is the
 timing of the whole block.
 
-![Routed layout: FIFO columns on the west, staging rows north and south, cells coloured by unit](doc/layout.png)
+![Routed layout of 1.2: FIFO columns on the west, staging rows north and south, cells coloured by unit, spare cell groups marked](doc/layout.png)
 
 The picture is drawn from the routed DEF by `make picture` (scripts/layout_picture.py), with the
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The design is released as 1.1 at commit d8311ca (section Release 1.1): release 1.0 with ECO 1,
-which makes the block deliver every held page of a released group after STOP and enter IDLE by
-itself (section ECO 1 for release 1.1). Run r17 signed it off from a clean checkout: `make
-signoff` rebuilt both layouts and gave SIGNOFF PASS for the base and for ECO 1, both with the
-release bars, the ECO's run being `signoff run signoff/rtb_eco.toml --release`, and the own
-checks on both layouts passed. Release 1.0, commit 8874959 (section Release 1.0), was signed
-off by `make signoff` and `signoff run signoff/rtb.toml --release` (run r12), and its layout is
-the base of 1.1. `signoff/pending` lists no open item.
+The main line holds release 1.2 (section Release 1.2): the function of release 1.1 with clock
+gates on the register banks and the SRAM clocks, power recovery in the flow, and spare cells
+for metal-only ECOs, in the outline and with the pins of 1.1. Release 1.1 is commit d8311ca
+(section Release 1.1), release 1.0 with ECO 1, which makes the block deliver every held page of
+a released group after STOP and enter IDLE by itself. `make release-1.1` builds it again from
+that commit (run r19). Release 1.0 is commit 8874959 (section Release 1.0).
+
+## Release 1.2
+
+Release 1.2 is the next layout of `rtb`, not an ECO. It has the function of 1.1, with ECO 1 in
+the RTL (commit ee5dba3) and the bench of 1.1 locked in `tb/`, and it replaces 1.1 in place:
+the same ports, pin shapes, pin order, outline and modes. It differs in three ways:
+
+* Clock gates. Each SRAM clock has a gate enabled by its port's enable, and 94 gates written in
+  the RTL clock the register banks that synthesis had left ungated, each enabled by its load
+  condition or its domain's reset, in place of its hold mux (specification, section Clock
+  gating). 20,830 of the 24,074 flops are now behind a gate, against 16,092 in 1.1.
+* Power recovery in the flow after the clock tree and on the global routes, with the timing
+  targets unchanged.
+* Spare cells: 90 groups of 13 RVT cells, two of them scan flops, every input tied low and every
+  output open, placed by `flow/spares.tcl` so that every standard cell lies within 20 um of a
+  group (specification, section Spare cells; run r20).
+
+The power analysis of 1.1 (run r18) named the registers to gate. On a trial layout the register
+gates took the standard-cell power on the workload at TT from 57.4 to 45.7 mW, below the 50.9 mW
+target, and the SRAM gates took 21.9 mW off the macros' views, an estimate that rests on views
+that charge every clock edge. Power recovery gained nothing measurable (run r21).
+
+The RTL is frozen at commit 20645b1 (section RTL freeze). `make gds THREADS=8` builds the layout
+in the outline of 1.1 with the pins taken from its routed DEF, and `make release-1.1` builds 1.1
+again from commit d8311ca into `build/release-1.1/` and checks its routed DEFs against run r17
+(run r19). The sign-off configuration's `[frozen]` table compares the 1.2 layout with that
+layout. The layout runs are in run r22.
+
+### Status of 1.2
+
+`signoff run signoff/rtb.toml --record -j 10` on the layout of commit 20645b1's RTL with the flow
+of commit 49304bf (run r22) started at 02:32 UTC on 2026-12-25. These checks had passed when
+this was written, each with every item: lock, design, bench, coverage, mutants, size,
+placement, grid, structure, equiv, rtl, crossings, frozen (ports, pins, pin order and outline of
+1.1), macros, lvs, parasitics, electrical, slack (66 of 66, every mode at SS, TT and FF),
+corners, routing, drc, exceptions, clocks, constrained and sdc. The gate-level bench, power, IR
+drop and goals were still running. The project's own checks of the same layout passed (run
+r22), and so did continuous integration on a clean checkout of commit ab9d888, which built the
+same routed DEF byte for byte: 16 passed, 0 failed, with the starting utilization open as
+listed.
+
+What is open (`signoff/pending`):
+
+* The starting utilization with the spare cells is 61.3% in the outline of 1.1, against 62%.
+  The clock gates took out about 410 um2 of hold muxes, and 62% would take cells that the
+  function does not have.
+* The global routes end 4 and 3 tracks over the derated capacity of M2, each on one gcell edge
+  with free tracks, and detailed routing leaves no violation.
+* One new surviving mutant, `group_bare[17]` inverted in the scheduler, with the test that
+  would catch it.
+
+Release 1.2 is not declared. Its release runs (`make signoff` from a clean checkout, then
+`signoff run signoff/rtb.toml --release`) have not been run.
 
 ## Release 1.1
 
@@ -91,25 +142,28 @@ ECO 1 changes the run control (doc/interface.rst, section Run control). Under 1.
 with pages held left the block STOPPED with no fill until a second START. From 1.1 the block
 takes no new page header after STOP but keeps filling and delivering every held page of a
 complete, released group, in the same earliest-deadline order, and enters IDLE once no page is
-held. The change is an ECO on the released database. The RTL, bench and layout scripts of 1.0
-stay as they were, so `make` still rebuilds the 1.0 layout, and:
+held. The change was made as an ECO on the released database of 1.0, in commit d8311ca, which
+`make release-1.1` builds again (run r19):
 
-* `eco/` holds the RTL patch (the scheduler's fill enable is the run state being other than
-  IDLE) and the bench patch (eight new scenarios in the twelve bench runs), which
-  `make eco-sources` applies to copies under `build/rtb_eco/src/` (run r13).
-* `make eco` synthesizes the patched RTL as the reference netlist, and `flow/eco.tcl` makes the
-  netlist change on a copy of the 1.0 routed database. It finds the registers by their RTL
-  names, moves two gate inputs from the RUNNING flag to one new NAND2x2 of the run-state bits,
-  places it in a gap beside those flops, routes the changed nets, checks the changed paths on
-  extracted wires, fills, and writes `build/rtb_eco/` (run r14).
-* `signoff/rtb_eco.toml` judges the ECO with the locked limits, the modes, constraints,
-  crossings and macros of the base (`signoff/rtb_common.toml`), a `[frozen]` table that keeps
-  ports, pins, pin order, outline, placement and clock tree of 1.0, and goals on the size of
-  the change.
+* `eco/` held the RTL patch (the scheduler's fill enable is the run state being other than
+  IDLE) and the bench patch (eight new scenarios in the twelve bench runs), applied to copies
+  of the sources (run r13).
+* `make eco` synthesized the patched RTL as the reference netlist, and `flow/eco.tcl` made the
+  netlist change on a copy of the 1.0 routed database. It found the registers by their RTL
+  names, moved two gate inputs from the RUNNING flag to one new NAND2x2 of the run-state bits,
+  placed it in a gap beside those flops, routed the changed nets, checked the changed paths on
+  extracted wires, filled, and wrote `build/rtb_eco/` (run r14).
+* `signoff/rtb_eco.toml` judged the ECO with a `[frozen]` table that kept ports, pins, pin
+  order, outline, placement and clock tree of 1.0, and goals on the size of the change.
+
+Since release 1.2 the RTL patch is a commit on `rtl/`, the bench of 1.1 is the locked bench in
+`tb/`, and the patches and the ECO's configuration have left the main line. The ECO stage stays
+in `flow/eco.tcl` for the next ECO, which names its own change file (`make eco ECO_BASE=DIR
+ECO_CHANGE=FILE`).
 
 ![ECO 1 on the routed layout: the new gate beside the run-state flops and the rerouted nets](doc/eco_change.png)
 
-The picture is drawn by `make eco-picture` (scripts/eco_picture.py) from the two routed DEFs.
+The picture was drawn by `make eco-picture` (scripts/eco_picture.py) from the two routed DEFs.
 
 | ECO 1 | 1.0 to 1.1 |
 |---|---|
@@ -126,12 +180,10 @@ patched RTL). The frozen check found no change to ports, pins, pin order, outlin
 clock tree, and the goals of the ECO's plan are met (1 cell added of at most 4, none moved, 8
 nets rerouted of at most 10).
 
-A clean checkout of 1.1 is judged by `make signoff` (which builds the base and the ECO and runs
+A clean checkout of 1.1 was judged by `make signoff` (which built the base and the ECO and ran
 both sign-offs and the own checks on both layouts) and `signoff run signoff/rtb_eco.toml
---release`. Two whole sign-off runs of 5 threads each peak at 39 GB of the machine's 48, two of
-7 threads do not fit (run r17), and three runs at once do not fit at 4 or 5 threads (run r16).
-`make signoff SIGNOFF_ARGS=--release` runs both configurations with the release bars, the ECO's
-being the release run.
+--release`. Two whole sign-off runs of 5 threads each peaked at 39 GB of the machine's 48, and
+two of 7 threads did not fit (run r17).
 
 ## Release 1.0
 
@@ -160,17 +212,23 @@ Known weaknesses.
 
 ## RTL freeze
 
-The RTL is frozen again at commit 1ce3616, after the change to three wordline slots a die
-(review item R4, section Wordline slots below) and the move of the clock gates' test enables to
-scan_en. A later RTL change needs a reason from a report, a review or a failing test, named in
-its commit. At this freeze, synthesis gives 76,390 cells (2,184 more than the 74,206 of the
-512-page RTL) with 12,565 um2 of standard cells and 8,895 um2 of SRAMs (21,460 um2 in all).
-With the scan flops swapped in at the floorplan the cells take 14,500 um2, so 62% starting
-utilization of cells and SRAMs gives a core of 276.21 x 136.62 um (37,736 um2) on the 2:1
-outline, and with the 2.16 um margin on each side a die of 280.53 x 140.94 um, 39,538 um2. That
-die area is the goal to add to the limits as `die_area_um2`.
+The RTL of 1.2 is frozen at commit 20645b1, before the layout of run r22. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit. Each RTL change
+of 1.2 names its reason: the power analysis of run r18 for the clock gates, and the sign-off's
+RTL reader for the last one (its commit). At this freeze, synthesis gives 72,190 cells with
+24,074 registers, 20,830 of them behind a clock gate, and 21,038 um2 with the SRAMs (synthesis
+log). With the scan flops swapped in, the cells take 14,078 um2, 60.9% of the core of 1.1 with
+the SRAMs, and 61.3% with the spare cells (floorplan log, `make check-utilization`).
 
-## Targets and results
+The RTL of 1.0 was frozen at commit 1ce3616, after the change to three wordline slots a die
+(review item R4) and the move of the clock gates' test enables to scan_en. Synthesis then gave
+76,390 cells with 12,565 um2 of standard cells and 8,895 um2 of SRAMs (21,460 um2 in all).
+With the scan flops swapped in at the floorplan the cells took 14,500 um2, so 62% starting
+utilization of cells and SRAMs gave a core of 276.21 x 136.62 um (37,736 um2) on the 2:1
+outline, and with the 2.16 um margin on each side a die of 280.53 x 140.94 um, 39,538 um2,
+which releases 1.1 and 1.2 keep.
+
+## Targets and results of 1.0
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -211,33 +269,37 @@ SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 | Command | What it does |
 |---|---|
 | `make check` | every check that continuous integration runs (`.ci/run` calls it) |
-| `make signoff` | the 1.0 layout and ECO 1 to GDS, both sign-off runs side by side, then the project's own checks on both layouts |
+| `make signoff` | the layout to GDS, the 1.1 layout that the frozen check compares with, the sign-off run, then the project's own checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stages, each redone when the content of its inputs changes |
-| `make picture`, `make grid-picture` | the layout picture by unit and the power grid picture, from the routed DEF |
+| `make picture`, `make grid-picture` | the layout picture by unit with the spare groups, and the power grid picture, from the routed DEF |
+| `make release-1.1` | release 1.1 (base and ECO 1) built again from commit d8311ca in `build/release-1.1/`, its routed DEFs checked against run r17 |
 | `make views` | hand-off views of the routed block in `build/rtb/views/`: GDS, LEF, netlist, SDC of each mode, SPEF for SS and FF, and a Liberty model for each mode at SS and FF (doc/integration.rst, section Timing views and constraints) |
 | `make views-check` | reads every view back: the netlist with each SPEF timed flat, and the LEF with each model in a wrapper, in each mode at SS and FF |
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
-| `make xcheck`, `make scan-flush`, `make equiv` | four-state reset check, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
-| `make eco` | ECO 1 on the 1.0 routed database: the patched sources, their synthesis, the ECO stage and its GDS in `build/rtb_eco/` |
-| `make eco-bench`, `make eco-picture` | the bench runs on the patched RTL and bench, and the picture of the ECO's change |
-| `make views`, `check-clocks`, `check-floorplan`, ... `BUILD=build/rtb_eco` | the views and own checks on the ECO layout, as `scripts/check_all.sh` runs them with `CHECK_ECO=full` |
+| `make check-floorplan`, `make check-utilization`, `make check-slvt` | floorplan, scan and spare cell checks, the starting utilization with the spare cells, and the SLVT share |
+| `make xcheck`, `make reset-check`, `make scan-flush`, `make equiv` | four-state reset check, each reset at its minimum length with an access right after it, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
+| `make reset-check-netlist RESET_NETLIST=FILE` | the reset runs on a netlist (`RESET_STARTS=x` for the quick runs) |
+| `make power-activity POWER_SIGNOFF=DIR`, `make power-report POWER_SIGNOFF=DIR` | register and SRAM port activity on the workload, and the power of a sign-off run by class, unit and macro, with its standard-cell part |
+| `make eco ECO_BASE=DIR ECO_CHANGE=FILE` | a functional ECO on a routed database: the change file edits the netlist, and `flow/eco.tcl` routes, repairs and fills it in `build/rtb_eco/` |
 | `python3 -m unittest discover -s model` | the reference model's own tests |
 
-The project needs the installed sign-off command `signoff`, which judges the 1.0 layout with
-`signoff/rtb.toml`, ECO 1 with `signoff/rtb_eco.toml`, and both with the locked limits in
-`signoff/rtb.limits.toml`. Synthesis, placement
+The project needs the installed sign-off command `signoff`, which judges the layout with
+`signoff/rtb.toml` and the locked limits in `signoff/rtb.limits.toml`. Synthesis, placement
 and routing, simulation and equivalence use the tools listed with their versions in
 `tools/README.rst`, and the open tools Verilator, OpenROAD and KLayout do the rest. Documents
 are in `doc/`: the specification, the interface, the review table and the integration notes.
-Run records, the runs table and `runs/signoff.csv` are in `runs/`.
+Run records, the runs table and `runs/signoff.csv` are in `runs/`. `signoff/pending` lists what
+is open, each with its reason.
 
 ## Known weaknesses
 
-* Four mutants survive. In a decompression lane, an entry's clock gate with its clock inverted
-  writes the entry half a cycle early with the same data, which no read in that cycle can see.
-  In the scheduler, two mutants (`pushed_last`, `finished_last`) move the moment a waiting header
-  is judged by one core cycle, and the interface fixes no latency at that point. In staging, a
-  lost reset term on `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low.
+* Five mutants survive in the release sign-off of 1.2 (run r22). In a decompression lane, an
+  entry's clock gate with its clock inverted writes the entry half a cycle early with the same
+  data, which no read in that cycle can see. In the scheduler, two mutants (`pushed_last`,
+  `finished_last`) move the moment a waiting header is judged by one core cycle, and the
+  interface fixes no latency at that point, and `group_bare[17]` inverted changes only whether a
+  dropped spill empties group 17, which no bench run drops. In staging, a lost reset term on
+  `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low.
 * Two crossings are listed with a reason and not verified by the crossings check: the immediate
   assertion of each synchronized reset into the synchronous resets of its domain, and the clock
   mux's select gated by the other leg's enable. The bench runs `reset_min` and `mode_switch`
@@ -263,22 +325,40 @@ Run records, the runs table and `runs/signoff.csv` are in `runs/`.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
-* The project checks of `make check`, which CI runs, took 27.6 minutes (1,657 s, 18 passed, 0
-  failed) in a clean clone of commit d914904 on a machine running nothing else, against the
-  30-minute aim: the layout 983 s, with the function checks (979 s) beside it, then the routed
-  checks with the views (522 s) and the ECO stage (362 s) beside them (run r17). That leaves
-  little room: a slower machine or a larger bench would pass 30 minutes.
-* The ECO stage's repair rounds were not needed on ECO 1. Run r15 exercised them with raised
-  targets on its one changed path: implant sizing gained 44.9 ps of setup, two hold buffers
-  17.4 ps of hold, and targets that they could not reach failed the stage. A repeater did not
-  help that path, whose run-state flop drives its loads with a 150 ps slew, and the stage
-  cannot size or split base cells. An undone buffer leaves its gap filled with other fill
-  cells. The base's `flow/route.tcl` times estimated wires in its `route_wns.txt`, since its
-  extraction never reaches the timer. It is a frozen script of 1.0. The ECO stage reads its
-  extraction back as SPEF.
-* The own clock check after the tree (`make check-clocks` at its default `STAGE=cts`, which
-  neither CI nor `make signoff` runs) fails in mode low at SS with a mux chain of 85.0 ps against
-  its 85 ps limit, on the placement estimate of the wires. The routed layout has 81.2 ps there.
+* The project checks of `make check`, which CI runs, took 27.6 minutes alone for 1.1 (run r17),
+  against the 30-minute aim. For 1.2 they were timed only beside a whole sign-off run, which
+  used ten threads: 54.4 minutes for a clean checkout of commit ab9d888, with the layout alone
+  taking 1,866 s against 983 s for 1.1 on an idle machine. The 1.2 checks drop the ECO stage and
+  add the reset runs (18 s on the RTL, about 7 minutes on the routed netlist beside the other
+  checks), so their time alone is not known and may pass 30 minutes.
+* The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
+  for the 1.2 database exists yet, so continuous integration no longer runs the stage, and its
+  next run will be the first on a layout with clock gates and spare cells. Run r15 exercised its
+  repair rounds on ECO 1. The stage cannot size or split base cells.
+* `flow/route.tcl` times estimated wires in its `route_wns.txt`, since its extraction never
+  reaches the timer. On the release layout it read +8.0 ps of hold at FF, and the sign-off's
+  extracted timing gave the figure in the targets table of 1.2. A trial layout passed the flow
+  with +5.1 ps and missed hold by 0.35 ps in the sign-off (run r22).
+* Power recovery (`repair_timing -recover_power` after the tree and on the global routes) gained
+  nothing measurable on the workload at TT, 45.74 mW with it against 45.67 mW without it on
+  the same placement (run r21). It does not run after detailed routing.
+* The starting utilization with the spare cells is 61.3% in the outline of 1.1, against the 62%
+  of the plan, and the global routes end a few tracks over the derated capacity of M2 at single
+  gcell edges that have free tracks. Both stand open in `signoff/pending` with their causes
+  (runs r20 and r22).
+* Some clock gates can be stuck open without a bench run seeing it: the scheduler's group table,
+  whose gates open on a superset of its events and whose bits keep their own holds, the AXI read
+  data and the core register read data, which had no hold before, and the staging write data,
+  which the banks read only after a write grant. The reset check catches a gate that lacks its
+  reset term, where the four-state check `make xcheck` does not, because the gate's four-state
+  model passes an edge on an unknown enable.
+* The reset runs from a random start take about 11 minutes each on a netlist, so continuous
+  integration runs the routed netlist from an unknown start only, and the random-start netlist
+  runs were not run for 1.2.
+* No spare cell has been used by an ECO yet. Linking a spare flop into a scan chain by metal
+  alone (review item P3) is left to the first metal-only ECO on 1.2.
+* The clock mux chain is 83.9 ps at SS in mode full on the routed layout of 1.2, against its
+  85 ps limit (`make check-clocks STAGE=final`), so one more cell in that chain would break it.
 * OpenROAD's timing passes no rising edge of scan_clk through the leg gates of the core clock
   mux, whose test enables scan_mode holds at 1 in mode shift, and so leaves every core_clk
   register untimed there. The router's timing and the sign-off time them. The written shift

@@ -442,17 +442,17 @@ Over the FIFO register files, M5 straps of 0.12 um at a 1.08 um pitch and M7 str
 0.544 um at a 4.32 um pitch carry their supply up to the M8 mesh.
 
 On the workload of bench run ``workload`` in mode full, with activity from 360,676 to
-380,697 ns, the sign-off ``power`` check of run r10 gives 176.1 mW at TT (``power_mw`` in
+380,697 ns, the sign-off ``power`` check of the 1.2 layout (run r22) gives 143.4 mW at TT (``power_mw`` in
 ``report.json``), of which 2.4 mW leakage:
 
 ======================== ==========================================================
 Part                     Power at TT
 ======================== ==========================================================
-Clock network            13.4 mW
-Sequential cells         21.2 mW
-Combinational cells      21.9 mW
-SRAMs and register files 119.6 mW (73.6 mW from their Liberty views, 46.0 mW added)
-Total                    176.1 mW
+Clock network            9.8 mW
+Sequential cells         15.8 mW
+Combinational cells      20.1 mW
+SRAMs and register files 97.7 mW (51.7 mW from their Liberty views, 46.0 mW added)
+Total                    143.4 mW
 ======================== ==========================================================
 
 The SRAM views are typical only, so their share is an estimate. Sign-off adds 3 mW for each of
@@ -462,17 +462,17 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 
 The requirements allow 2% static IR drop on each rail (``ir_drop_pct`` in
 ``signoff/rtb.limits.toml``). The drops of the levels of a hierarchy add, so the grid above
-the block gets only what the block leaves. The sign-off ``ir`` check of run r10 solves the
-block's grid at 0.7 V with the 176.1 mW above and an ideal supply on its 13 M9 straps per
+the block gets only what the block leaves. The sign-off ``ir`` check of run r22 solves the
+block's grid at 0.7 V with the 143.4 mW above and an ideal supply on its 13 M9 straps per
 net (``ir/VDD.log``, ``ir/VSS.log``):
 
 ==== ================= ============ ======================
 Rail Drop in the block Limit        Left to the grid above
 ==== ================= ============ ======================
-VDD  1.69% (11.8 mV)   2% (14.0 mV) 0.31% (2.2 mV)
-VSS  1.49% (10.4 mV)   2% (14.0 mV) 0.51% (3.6 mV)
+VDD  1.49% (10.4 mV)   2% (14.0 mV) 0.51% (3.6 mV)
+VSS  1.32% (9.3 mV)    2% (14.0 mV) 0.68% (4.7 mV)
 ==== ================= ============ ======================
 
 The worst drops are at the output FIFO register files, on VDD at bank 1 (18.3, 53.1 um) and on
 VSS at bank 2 (36.7, 19.1 um). Keep the drop of your grid at the block's M9 straps within the
-last column, with the block drawing its 176.1 mW.
+last column, with the block drawing its 143.4 mW.

@@ -187,10 +187,10 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - not read
      - trial layouts
    * - `r22 <r22_layout_1_2.rst>`_
-     - the layout of 1.2: pins and outline of 1.1, uniform density; own checks passed, sign-off with --record under way
-     - +10.1 ps (flow); sign-off slack passed
+     - the layout of 1.2: pins and outline of 1.1, uniform density; whole sign-off with --record, SIGNOFF PASS; own checks passed
+     - +24.0 ps (sign-off)
      - 0
-     - +8.0 ps (flow); sign-off slack passed
+     - +6.0 ps (sign-off, every mode)
      - 4 and 3 tracks (open)
      - 0
      - 153.5 um2 of spare cells

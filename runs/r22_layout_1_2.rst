@@ -62,13 +62,31 @@ Check                             Result
 Sign-off
 --------
 
-``signoff run signoff/rtb.toml --record -j 10 --out build/signoff/rtb12-b`` started at 02:32 UTC
-on the release layout, beside continuous integration and three power runs of the trial layouts.
-By 05:05 these checks had passed with every item: lock, design, bench (19), coverage, mutants,
-size, placement, grid, structure, equiv, rtl, crossings, frozen (4: ports, pins, pin order,
-outline of 1.1), macros, lvs, parasitics, electrical (19), slack (66), corners, routing, drc,
-exceptions, clocks (27), constrained and sdc. The gate-level bench, power, IR drop, goals and
-the record were still running.
+``signoff run signoff/rtb.toml --record -j 10 --out build/signoff/rtb12-b`` ran from 02:32 to
+05:16 UTC on the release layout, beside continuous integration and three power runs of the trial
+layouts, and ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 712 s
+   PASS  slack        66 of 66 items passed, 1348 s
+   PASS  power        6 of 6 items passed, 9266 s
+   PASS  ir           2 of 2 items passed, 9490 s
+   PASS  gatesim      24 of 24 items passed, 9588 s
+   SIGNOFF PASS rtb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+======================================= ======================================================
+Figure                                  Release layout of 1.2
+======================================= ======================================================
+Setup WNS at SS                         +24.0 ps full, +86.3 ps low, +338.4 ps shift
+Hold WNS at FF                          +6.0 ps in every mode
+Standard-cell power at TT               45.64 mW (clock 9.80, sequential 15.78, combinational 20.05)
+Total power at TT                       143.4 mW, 97.7 mW of it for the SRAMs
+Static IR drop                          1.49% on VDD, 1.32% on VSS
+Router violations, opens                0, 0 of 96,701 nets
+Utilization after routing               67.1%, 95,365 placed cells
+Coverage, mutants                       99.88% lines, 99.73% branches; 96.7% all, 80.0% control
+======================================= ======================================================
 
 Five mutants survive, four of them those of 1.1. The new one, ``group_bare[17]`` inverted in
 the scheduler, changes only whether a dropped spill empties group 17. It is listed in

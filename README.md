@@ -52,16 +52,38 @@ layout. The layout runs are in run r22.
 
 ### Status of 1.2
 
-`signoff run signoff/rtb.toml --record -j 10` on the layout of commit 20645b1's RTL with the flow
-of commit 49304bf (run r22) started at 02:32 UTC on 2026-12-25. These checks had passed when
-this was written, each with every item: lock, design, bench, coverage, mutants, size,
-placement, grid, structure, equiv, rtl, crossings, frozen (ports, pins, pin order and outline of
-1.1), macros, lvs, parasitics, electrical, slack (66 of 66, every mode at SS, TT and FF),
-corners, routing, drc, exceptions, clocks, constrained and sdc. The gate-level bench, power, IR
-drop and goals were still running. The project's own checks of the same layout passed (run
-r22), and so did continuous integration on a clean checkout of commit ab9d888, which built the
-same routed DEF byte for byte: 16 passed, 0 failed, with the starting utilization open as
-listed.
+`signoff run signoff/rtb.toml --record -j 10` on the layout of 1.2 (RTL frozen at 20645b1, flow
+of 49304bf; run r22) gave SIGNOFF PASS rtb: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record. It ran from 02:32 to 05:16 UTC on 2026-12-25 and wrote
+`runs/signoff.csv`. The project's own checks of the same layout passed, and so did continuous
+integration on a clean checkout of commit ab9d888, which built the same routed DEF byte for
+byte: 16 passed, 0 failed, with the starting utilization open as listed.
+
+| Target | Limit | Measured (run r22) | Source |
+|---|---|---|---|
+| Standard-cell power on the workload at TT | at most 50.9 mW | 45.64 mW (clock network 9.80, sequential 15.78, combinational 20.05, leakage 0.13 among them), against 56.53 mW for 1.1 | sign-off `power`, `make power-report` |
+| Total power on the workload at TT | reported | 143.4 mW, of which 97.7 mW for the SRAMs (48.7 mW from their views, 46.0 mW added), against 176.1 and 119.6 mW for 1.1; the SRAM part is an estimate | sign-off `power` |
+| Outline, pins, pin order, ports | those of 1.1 | 0 changes in each | sign-off `frozen` |
+| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 67.1% utilization after routing | sign-off `goals`, `placement` |
+| Starting utilization with the spare cells | 62% to the nearest point | 61.3% (open) | `make check-utilization` |
+| Spare cells | every cell within 25 um of a group, about 1% of the cell area | 90 groups, farthest cell 19.9 um, 153.5 um2 (1.02% of the cell area at placement) | `make check-floorplan` |
+| Cells at synthesis | about 80,000 | 72,172 (the hold muxes of the gated banks are gone) | sign-off `size` |
+| Setup slack, SS | 0 or better | +24.0 ps full, +86.3 ps low, +338.4 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +6.0 ps in every mode (+32.5 ps at SS) | sign-off `slack` |
+| Skew, insertion delay | at most 60 ps, 380 ps | core_clk 38.7 ps and 324.9 ps at SS in mode full (mux chain 83.9 of 85 ps, tree 241.0); nfi_clk 33.1 ps and 308.5 ps | `make check-clocks STAGE=final` |
+| Port register skew | sign-off bars | core_clk 12.5 ps of 45.5, nfi_clk 16.0 ps of 62.5 at SS | sign-off `clocks` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
+| Router DRC, opens | none | 0 violations, 0 of 96,701 signal nets open | sign-off `routing` |
+| Global route overflow | none | 4 and 3 tracks over the derated capacity, each edge with free tracks (open) | `scripts/check_route.py` |
+| DRC and LVS of the GDS | clean | pass, pass | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 1.49% on VDD (10.4 mV), 1.32% on VSS (9.3 mV) | sign-off `ir` |
+| Throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | sign-off `goals` |
+| Coverage | 90% of lines and branches | 99.88% and 99.73% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 96.7% and 80.0% | sign-off `mutants` |
+| Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
+| Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 9 s and 49 s | sign-off, `make equiv` |
+| Reset at minimum length (P1) | every run passes | 16 of 16 on the RTL, 8 of 8 on the routed netlist from an unknown start | `make reset-check`, `reset-check-netlist` |
+| Scan | every chain shifts | 8 chains, 24,064 flops; 180 spare flops in no chain | `make scan-flush` |
 
 What is open (`signoff/pending`):
 
@@ -74,7 +96,8 @@ What is open (`signoff/pending`):
   would catch it.
 
 Release 1.2 is not declared. Its release runs (`make signoff` from a clean checkout, then
-`signoff run signoff/rtb.toml --release`) have not been run.
+`signoff run signoff/rtb.toml --release`) have not been run, and the time of the CI checks
+alone is not known.
 
 ## Release 1.1
 
@@ -312,8 +335,8 @@ is open, each with its reason.
   were ready at least 1 us before the choice, and foggy n+3 must start its first write within
   600 core cycles of fine n's last beat, a bound that the specification does not state. The
   workload run takes only dies 0 to 5 to foggy 2 and fine 0.
-* Margins are thin in places: hold at FF is +7.2 ps and setup in mode full at SS +23.6 ps. The
-  global routes end with no overflow only with soft placement blockages in the channels between
+* Margins are thin in places: on 1.2 hold at FF is +6.0 ps and setup in mode full at SS +24.0 ps
+  (run r22). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
   the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
   staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
 * A release that arrives after its group has been freed counts as the release of the next

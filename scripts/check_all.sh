@@ -107,13 +107,20 @@ step layout make "${CHECK_LAYOUT_TARGET:-gds}"
 start_step views make views-check
 start_step early signoff run signoff/rtb.toml --early build/rtb/placed.def --out build/signoff/check-early
 
+# routed netlist equal to the RTL, which also writes the routed netlist for the reset runs
+step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
+
+# The reset runs on the routed netlist, from an unknown start, and the clock checks of the
+# routed design go beside the checks below, so that the whole stays within 30 minutes.
+start_step reset-netlist make reset-check-netlist RESET_NETLIST=build/equiv/final.v RESET_STARTS=x
+start_step clocks make check-clocks STAGE=final
+
 # supply pins and nets of the routed design, in the foreground: with it in the background a run
 # beside the whole sign-off runs went short of memory, and each sign-off process holds several GB
 step supply signoff run signoff/rtb.toml --only grid --out build/signoff/check-supply
 
-# routed design: slack, router DRC, antennas, overflow, clock skew and insertion delay
+# routed design: slack, router DRC, antennas, overflow
 step route python3 scripts/check_route.py
-step clocks make check-clocks STAGE=final
 
 # floorplan, scan and Vt targets
 step floorplan make check-floorplan
@@ -123,17 +130,13 @@ step slvt make check-slvt
 # shift through every scan chain of the placed netlist
 step scan make scan-flush
 
-# routed netlist equal to the RTL
-step equiv make equiv EQUIV_BUDGET_S="${EQUIV_BUDGET_S:-600}"
-
-# the reset runs on the routed netlist, from an unknown start
-step reset-netlist make reset-check-netlist RESET_NETLIST=build/equiv/final.v RESET_STARTS=x
-
-# design and function of the base, constraints and taps on the placed design, and the hand-off
-# views written from the routed design and read back
+# design and function, constraints and taps on the placed design, the hand-off views written
+# from the routed design and read back, the reset runs on it and its clock tree
 collect function
 collect early
 collect views
+collect reset-netlist
+collect clocks
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -96,3 +96,7 @@ Continuous integration on a clean clone of commit ab9d888 (``.ci/run`` with an e
 environment apart from ``PATH``) passed, 16 passed and 0 failed with the utilization open, in
 54.4 minutes beside the sign-off run. Its layout step built the same routed DEF byte for byte.
 
+Continuous integration ran again alone on the machine, in a clean clone of commit b272d8e,
+after the routed netlist's reset runs and the clock checks had moved into the background:
+27.5 minutes (1,651 s), 16 passed, 0 failed, the utilization open. With both in the foreground
+(commit d8c30f8, also alone) it had taken 34.6 minutes.

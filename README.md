@@ -95,9 +95,10 @@ What is open (`signoff/pending`):
 * One new surviving mutant, `group_bare[17]` inverted in the scheduler, with the test that
   would catch it.
 
-Release 1.2 is not declared. Its release runs (`make signoff` from a clean checkout, then
-`signoff run signoff/rtb.toml --release`) have not been run, and the time of the CI checks
-alone is not known.
+Continuous integration alone on the machine, in a clean clone of commit b272d8e, took 27.5
+minutes: 16 passed, 0 failed, the utilization open. Release 1.2 is not declared. Its release
+runs (`make signoff` from a clean checkout, then `signoff run signoff/rtb.toml --release`) have
+not been run.
 
 ## Release 1.1
 
@@ -348,12 +349,11 @@ is open, each with its reason.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
-* The project checks of `make check`, which CI runs, took 27.6 minutes alone for 1.1 (run r17),
-  against the 30-minute aim. For 1.2 they were timed only beside a whole sign-off run, which
-  used ten threads: 54.4 minutes for a clean checkout of commit ab9d888, with the layout alone
-  taking 1,866 s against 983 s for 1.1 on an idle machine. The 1.2 checks drop the ECO stage and
-  add the reset runs (18 s on the RTL, about 7 minutes on the routed netlist beside the other
-  checks), so their time alone is not known and may pass 30 minutes.
+* The project checks of `make check`, which CI runs, took 27.5 minutes (1,651 s, 16 passed, 0
+  failed, the utilization open) in a clean clone of commit b272d8e on a machine running nothing
+  else, against the 30-minute aim (run r22). The function checks with the mutants (1,576 s) set
+  the pace, beside the layout (about 1,070 s) and the routed checks. That leaves little room: a
+  slower machine or a larger bench would pass 30 minutes.
 * The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
   for the 1.2 database exists yet, so continuous integration no longer runs the stage, and its
   next run will be the first on a layout with clock gates and spare cells. Run r15 exercised its

@@ -286,9 +286,13 @@ $(SIMCHK)/placed.v: $(BUILD)/$(PLACED_STAGE).odb scripts/write_netlist.tcl
 # the first cycle after it, on the RTL or on a netlist (RESET_STARTS=x for the quick netlist runs; a random start takes about 11 minutes a run on a netlist)
 RESET_NETLIST ?= $(BUILD)/synth.v
 RESET_STARTS ?= random x
-.PHONY: reset-check reset-check-netlist
+.PHONY: reset-check reset-check-netlist reset-directed
 reset-check:
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_check.py --design $(DESIGN) --out $(SIMCHK)/reset --seed $(SIM_SEED)
+
+# the directed reset benches alone, or those named in DIRECTED
+reset-directed:
+	SIMULATE="$(SIMULATE)" python3 scripts/reset_check.py --design $(DESIGN) --out $(SIMCHK)/reset_directed --directed $(DIRECTED)
 
 reset-check-netlist: $(RESET_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_check.py --design $(DESIGN) --netlist $(RESET_NETLIST) --out $(SIMCHK)/reset_$(basename $(notdir $(RESET_NETLIST))) --seed $(SIM_SEED) --starts $(RESET_STARTS)

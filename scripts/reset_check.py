@@ -51,6 +51,18 @@ BENCH_LINES = [
 ]
 
 
+# Directed benches of cases that a reset meets, each with its own top. They run on the RTL
+# only, since some reach into the design by hierarchical name.
+DIRECTED = [
+]
+DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")
+DIRECTED_LINES = [
+    re.compile(r"case .+$"),
+    re.compile(r"error at [\d.]+ ns: .*$"),
+    re.compile(r"(PASS|FAIL)$"),
+]
+
+
 class CheckError(Exception):
     pass
 
@@ -153,6 +165,77 @@ def simulate_run(simulate, gates, file_list, run, out, timeout):
     return passed
 
 
+def directed_run(simulate, root, rtl_files, bench, out, timeout):
+    name = bench["name"]
+    log_path = os.path.join(out, f"directed_{name}.log")
+    file_list = os.path.join(out, f"directed_{name}.f")
+    bench_file = os.path.join(root, bench["bench"])
+    if not os.path.isfile(bench_file):
+        raise CheckError(f"missing file {bench_file}")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(rtl_files + [bench_file]) + "\n")
+    command = list(simulate) + [bench["top"], file_list] + list(bench.get("args", []))
+    say(f"directed {name}: running, log in {log_path}")
+
+    started = time.monotonic()
+    status = None
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    seconds = time.monotonic() - started
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+
+    # judge the run from its exit, its summary and every line the bench wrote
+    summary = None
+    verdict = None
+    failures = []
+    problems = []
+    for line in lines:
+        text = bench_text(line)
+        if text is None:
+            if re.match(r"\s*(ERROR|FATAL|Error|Fatal)\b", line):
+                problems.append(f"simulator: {line.strip()}")
+            continue
+        match = DIRECTED_SUMMARY.match(text)
+        if match:
+            summary = match
+        elif not any(pattern.match(text) for pattern in DIRECTED_LINES):
+            problems.append(f"unparsed line: {text}")
+        elif text in ("PASS", "FAIL"):
+            verdict = text
+        elif text.startswith("error at"):
+            failures.append(text)
+    if status is None:
+        problems.append(f"no end after {timeout} s")
+    elif status != 0:
+        problems.append(f"exit status {status}")
+    if summary is None:
+        problems.append("no summary")
+    else:
+        if summary.group(1) != name:
+            problems.append(f"summary is of bench {summary.group(1)}")
+        if int(summary.group(2)) == 0:
+            problems.append("no case run")
+        if int(summary.group(3)):
+            problems.append(f"{summary.group(3)} errors")
+    if verdict != "PASS":
+        problems.append(f"verdict {verdict or 'missing'}")
+    passed = not problems
+    text = f"{summary.group(2)} cases, {summary.group(3)} errors" if summary else "no summary"
+    say(f"{'pass' if passed else 'FAIL'}  directed {name}: {text}, {seconds:.1f} s")
+    for line in failures[:8]:
+        say(f"  {line}")
+    for line in problems[:8]:
+        say(f"  {line}")
+    if not passed and not failures:
+        for line in lines[-10:]:
+            say(f"| {line}")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reset each domain at its minimum length from a random "
                                      "and an unknown start, then pass a group of pages.")
@@ -167,6 +250,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--starts", nargs="+", default=STARTS, choices=STARTS)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--directed", nargs="*", help="run only these directed benches (all of them if none is named)")
     parser.add_argument("--timeout", type=int, default=900, help="seconds allowed for each run")
     args = parser.parse_args()
 
@@ -209,17 +293,44 @@ def main():
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")
 
+    # run the directed benches alone when asked
+    directed = DIRECTED
+    if args.directed is not None:
+        if args.netlist:
+            raise CheckError("the directed benches run on the RTL only")
+        unknown = set(args.directed) - {bench["name"] for bench in DIRECTED}
+        if unknown:
+            raise CheckError(f"unknown directed bench {', '.join(sorted(unknown))}")
+        if args.directed:
+            directed = [bench for bench in DIRECTED if bench["name"] in args.directed]
+        if not directed:
+            raise CheckError("no directed bench is listed")
+        started = time.monotonic()
+        failed = [bench["name"] for bench in directed
+                  if not directed_run(simulate, root, files[:-1], bench, args.out, args.timeout)]
+        minutes = (time.monotonic() - started) / 60
+        if failed:
+            raise CheckError(f"{len(failed)} of {len(directed)} directed benches failed ({', '.join(failed)}), {minutes:.1f} min")
+        say(f"PASS: {len(directed)} of {len(directed)} directed benches, {minutes:.1f} min")
+        return
+
     # run every reset in every mode from both starts
     runs = [{"reset": reset, "mode": mode, "start": start, "seed": args.seed}
             for start, mode, reset in itertools.product(args.starts, args.modes, args.resets)]
     say(f"{len(files)} files, {len(runs)} runs")
     started = time.monotonic()
-    failed = [run for run in runs if not simulate_run(simulate, bool(args.netlist), file_list, run, args.out, args.timeout)]
+    failed = [f"{run['reset']}/{run['mode']}/{run['start']}" for run in runs
+              if not simulate_run(simulate, bool(args.netlist), file_list, run, args.out, args.timeout)]
+    if args.netlist:
+        say(f"the {len(DIRECTED)} directed benches run on the RTL only, not on this netlist")
+    else:
+        failed += [bench["name"] for bench in DIRECTED
+                   if not directed_run(simulate, root, files[:-1], bench, args.out, args.timeout)]
     minutes = (time.monotonic() - started) / 60
+    total = len(runs) + (0 if args.netlist else len(DIRECTED))
     if failed:
-        names = ", ".join(f"{run['reset']}/{run['mode']}/{run['start']}" for run in failed)
-        raise CheckError(f"{len(failed)} of {len(runs)} runs failed ({names}), {minutes:.1f} min")
-    say(f"PASS: {len(runs)} of {len(runs)} runs, {minutes:.1f} min")
+        raise CheckError(f"{len(failed)} of {total} runs failed ({', '.join(failed)}), {minutes:.1f} min")
+    say(f"PASS: {total} of {total} runs, {minutes:.1f} min")
 
 
 if __name__ == "__main__":

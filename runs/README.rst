@@ -194,3 +194,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 4 and 3 tracks (open)
      - 0
      - 153.5 um2 of spare cells
+   * - `r23 <r23_throughput.rst>`_
+     - throughput of the 1.2 RTL on the testbench: 2.90 words a cycle each way in full, 3.69 in and 3.97 out together at the core period of low
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run

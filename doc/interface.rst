@@ -160,10 +160,13 @@ is read, so the first header of foggy wordline *n* + 3 can wait at the head of
 the input FIFO for those cycles. It is then accepted in the freed slot. The
 specification explains why the block has three slots a die.
 
-The input FIFO holds 64 beats. The block takes one beat per nfi_clk cycle in
-``full`` mode as long as the data compresses to at most 69% in both directions
-together. Otherwise, and in ``low`` mode, ``wp_in_ready`` holds the sequencer
-back, and nothing is lost.
+The input FIFO holds 64 beats. In ``full`` mode the block takes one beat per
+nfi_clk cycle in both directions together with data that compresses to 40.6%, as
+the testbench's workload does (2.90 words a core cycle each way, run r23). Data
+that compresses less well can be taken more slowly, and at 69% staging would be
+busy in every cycle (see the specification, sections Staging and Throughput).
+Then, and in ``low`` mode, ``wp_in_ready`` holds the sequencer back, and nothing
+is lost.
 
 Write path output
 -----------------

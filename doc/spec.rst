@@ -300,10 +300,13 @@ in order, in the spill ring.
 Staging moves 2 beats (8 words) a cycle, and every compressed word crosses it
 twice, so both directions together can carry 4 compressed words a cycle. At the
 full nfi rate in both directions (2.91 raw words a core cycle each way, see
-Throughput) this holds while compressed data is at most 4 / (2 x 2.91) = 69% of
-raw data. Incompressible traffic in both directions at once (103%) is held back to
-4 / (2 x 1.031) = 1.94 words a cycle each way, about two thirds of the nfi rate,
-by the ready signals, and nothing is lost.
+Throughput) staging would be busy in every cycle with compressed data at
+4 / (2 x 2.91) = 69% of raw data. That is the staging limit, not a rate that the
+block meets, and the rates measured are given in Throughput. Incompressible data
+(103%) in both directions at once can move at most 4 / 1.031 = 3.88 raw words a
+cycle in the two directions together, and because the AXI read port has priority,
+the two need not get equal shares. The ready signals hold the sequencer back, and
+nothing is lost.
 
 Scheduler
 ---------
@@ -630,10 +633,32 @@ the core's rate.
 The testbench's sustained workload runs ``full`` with foggy pages in and fine
 pages out at the same time. Its data mix is 30% zero words, 20% full matches,
 20% partial matches and 30% literals, which compresses to (0.3 x 2 + 0.2 x 6 +
-0.2 x 22 + 0.3 x 66) / 64 = 40.6% of raw data, well under the 69% that staging
-carries. Its AXI slave has a fixed latency of 200 ns (220 core cycles), during
+0.2 x 22 + 0.3 x 66) / 64 = 40.6% of raw data, well under the staging limit of
+69%. Its AXI slave has a fixed latency of 200 ns (220 core cycles), during
 which the fill path consumes about 2.8 x 0.406 / 4 x 220 = 63 beats, against a
 fill ring of 256. The raw words taken at ``wp_in`` and given at ``wp_out`` per
 core_clk cycle must each reach 2.8 (96% of the nfi rate) over the measured
 window, and the bench reports them as ``bench_spill_words_per_cycle`` and
 ``bench_fill_words_per_cycle``.
+
+The bench gives the rates below (run r23), in raw words a core cycle, as the
+lowest of three seeds rounded down. A core_clk of 1.667 ns runs the core at the
+rate of ``low``, and the AXI latency of 200 ns is then 120 core cycles. In
+``full`` each path runs at the nfi port's rate, alone or together.
+
+================================ ======== ================ ====== ======
+Data                             core_clk Paths            Spill  Fill
+================================ ======== ================ ====== ======
+workload (40.6%)                 0.909 ns each alone, both 2.90   2.90
+workload (40.6%)                 1.667 ns spill alone      3.96
+workload (40.6%)                 1.667 ns fill alone              3.98
+workload (40.6%)                 1.667 ns both             3.69   3.97
+incompressible, fill ring of 144 0.909 ns fill alone              1.41
+incompressible, fill ring of 144 1.667 ns fill alone              1.98
+================================ ======== ================ ====== ======
+
+A chunk reaches the unpacker only once all of its beats have arrived, and a read
+burst is issued only with 16 beats of the fill ring free. In a fill ring of 144
+beats (``SPILL_BEATS`` 368) a 132-beat chunk leaves 12, so the reads of the next
+incompressible chunk start only as the unpacker takes the one before, and every
+chunk waits for the whole AXI latency.

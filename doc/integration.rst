@@ -297,8 +297,8 @@ Step Access                    Value                     Notes
 8    read STATUS (0x008)       until bit 2 (IDLE) is 1   every held group must be released first
 ==== ========================= ========================= ==========================================
 
-A configuration write while the block is neither IDLE nor in reset, or a SPILL_BEATS value
-outside the steps, is ignored and answered with ``apb_pslverr``. START from STOPPED runs
+A configuration write while STATUS does not show IDLE and the core is not in reset, or a
+SPILL_BEATS value outside the steps, is ignored and answered with ``apb_pslverr``. START from STOPPED runs
 again with the configuration already loaded.
 
 STOP ends the intake of page headers. From release 1.1 the block then fills and delivers

@@ -280,11 +280,11 @@ Address   Name                Access Domain Fields
 ``apb_pslverr`` is asserted, and read data is 0, in these cases:
 
 * an address not in the table,
-* a write to HMB_BASE_LO, HMB_BASE_HI or SPILL_BEATS while the core is neither
-  IDLE nor in reset (the write is ignored),
-* a write to SPILL_BEATS whose value, after merging the strobes, is not a multiple
-  of 16 from 144 to 368, so that both rings hold a whole chunk (the write is
-  ignored),
+* a write to HMB_BASE_LO, HMB_BASE_HI or SPILL_BEATS while STATUS does not show
+  IDLE and the core is not in reset (the write is ignored),
+* a write to SPILL_BEATS whose bits [9:0], after merging the strobes, are not a
+  multiple of 16 from 144 to 368, so that both rings hold a whole chunk (the write
+  is ignored),
 * a write to GROUP_SEL whose bits [5:0], after merging the strobes, are 48 to 63,
   which name no group (the write is ignored),
 * an access to a core register while the pclk domain sees the core in reset, or
@@ -431,7 +431,7 @@ IDLE with the configuration at its reset values.
 
 Allow three pclk cycles after ``rst_core_n`` rises before you access a core
 register, because the pclk domain sees the end of the core reset two pclk edges
-after its own synchronizer. An access before then gets ``apb_pslverr``.
+after its own synchronizer. An access before then may get ``apb_pslverr``.
 
 Mode switching
 --------------
@@ -487,8 +487,8 @@ Requests that meet
      - The group being filled is finished first.
    * - A group becomes ready during a choice
      - It can be left to the next choice (see the specification, section Scheduler).
-   * - Configuration write while not IDLE
-     - Ignored with PSLVERR, in STOPPED and during a drain too. The active copy never changes while the core runs.
+   * - Configuration write while STATUS does not show IDLE and the core is not in reset
+     - Ignored with PSLVERR, in STOPPED, during a drain and during the descriptor clear after a core reset too. The active copy never changes while the core runs.
    * - Configuration write in the first pclk cycles after START
      - May be accepted, because the pclk domain sees IDLE end up to three pclk cycles late. The active copy is already loaded, so the value takes effect at the next START from IDLE.
    * - START and STOP in one write

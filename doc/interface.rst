@@ -240,7 +240,9 @@ responses in order within each ID, as AXI requires. A response with
 alike), and so is a response with an unexpected ID or a read burst whose
 ``axi_rlast`` is not on its last beat. A write error marks the page, which is
 then delivered as a write-error page (WRITE_ERROR). A read error marks the page's
-last beat with ``wp_out_error`` (READ_ERROR).
+last beat with ``wp_out_error`` (READ_ERROR). WRITE_ERROR, READ_ERROR and
+FORMAT_ERROR are each one event a page, however many of its responses or chunks
+fail.
 
 ``rst_core_n`` is the interface's ARESETn, so the NoC's port must reset with the
 core, and no response from before a core reset may arrive after it.
@@ -273,7 +275,7 @@ Address   Name                Access Domain Fields
 0x048     CNT_DROPPED         RO     core   page headers dropped (DROP)
 0x04C     CNT_ERRORS          RO     core   events of IRQ_STATUS bits 1 to 6
 0x050     GROUP_SEL           RW     core   [5:0] group g shown in GROUP_STATUS and GROUP_DEADLINE, reset 0
-0x054     GROUP_STATUS        RO     core   [15:0] pages present, bit 16 released, bit 17 filling, bit 18 deadline valid
+0x054     GROUP_STATUS        RO     core   [15:0] pages present, bit 16 released, bit 17 filling (from the group's choice until it is freed), bit 18 deadline valid
 0x058     GROUP_DEADLINE      RO     core   [15:0] deadline of the selected group, 0 while not valid
 ========= =================== ====== ====== ===================================================================================
 
@@ -332,7 +334,8 @@ RUNNING until both paths have been idle for two core cycles in a row, and then
 shows STOPPED if any page is held and IDLE if none is. While STOPPED, the fills of
 released groups go on, and the block enters IDLE by itself, with no START, once no
 page is held and both paths are idle. STATUS [25:16] falls by 16 as the last page
-of each group is read at ``wp_out``.
+of each group is read at ``wp_out``, and by one as a page cut short returns to
+free.
 
 A drain can pause between two groups, for example while a release is on its way,
 so STATUS can show STOPPED part way through a drain and IDLE at its end. Only IDLE

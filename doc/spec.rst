@@ -363,8 +363,10 @@ the HMB. It returns to free once its chunks are acknowledged, and the group stay
 incomplete until the page is sent again.
 
 When the core sees an nfi reset, the scheduler makes the fill path discard its
-pages, stops issuing reads, and waits until every page in flight has been
-reported. It then forgets every page not yet read at ``wp_out``, rewinds each
+pages and stops requesting pages. The pages already requested, at most three
+beyond the page at ``wp_out``, are still read and discarded, and the scheduler
+waits until every page in flight has been reported. It then forgets every page
+not yet read at ``wp_out``, rewinds each
 chosen group to its first unread page, and continues with the oldest chosen group
 first. A core reset loses every page and descriptor. The descriptor memories are
 cleared in at most 256 core cycles after the reset ends, and no header is
@@ -396,9 +398,10 @@ are, and the scheduler has no read outstanding and no descriptor clear under way
 One idle cycle is not enough, because both flags can be set for a single cycle
 while a chunk passes from one unit to the next. STOPPING then enters STOPPED if
 any page is held and IDLE if none is, and STOPPED enters IDLE once no page is
-held. A page is held from its acceptance until its group is freed (STATUS
-[25:16]), so the count falls by 16 as the last page of each group is read at
-``wp_out``.
+held. A page is held (STATUS [25:16]) from its acceptance until its group is
+freed, or until it returns to free after being cut short. The count falls by 16
+as the last page of each group is read at ``wp_out``, and by one as a cut page
+returns to free.
 
 The fill enable is that the state is not IDLE, and the pages of a group
 that is complete and released are filled in the same order in STOPPING and

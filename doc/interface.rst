@@ -16,7 +16,8 @@ Ports
 
 Every port is a scalar or a packed vector. Valid and ready pairs transfer on a
 rising edge of their clock when both are high, and a valid never depends on the
-ready of the same interface.
+ready of the same interface. A valid, once high, stays high with its data
+unchanged until the transfer, unless a reset ends it (see Resets).
 
 ================== ====== ===== ========== ===================================================
 Port               Dir    Bits  Clock      Use
@@ -124,8 +125,9 @@ after the last page.
 A page header is accepted when the page's slot is free, and dropped when it is
 not (DROP). The data beats of a dropped page are taken and discarded at full
 rate. Beats are handled in order, and a page header waits at the head of the
-input FIFO while the block is not RUNNING, so ``wp_in_ready`` falls once the FIFO
-is full. A reserved header, or a data beat outside a page, is dropped and
+input FIFO while the block is not RUNNING, so ``wp_in`` takes up to 66 beats, the
+header included, before ``wp_in_ready`` falls. A reserved header, or a data beat
+outside a page, is dropped and
 reported (FRAMING, one event per beat). A header inside a page ends that page.
 If the page was accepted, its missing beats are filled with zero words, it is
 reported (INPUT_ABORT), and its slot becomes free again once its data has been
@@ -506,6 +508,8 @@ Requests that meet
      - Taken. The group is filled once it is complete and delivered, and the block then enters IDLE if no page is left.
    * - Page header sent after STOP
      - Not taken. It waits at the head of the input FIFO until START, and every beat behind it waits with it, release beats included. A group whose release waits there stays held, so the block stays in STOPPED, and ``wp_in_ready`` falls once the FIFO is full.
+   * - Page header after STOP inside the page being taken
+     - The page is cut short (INPUT_ABORT if it was accepted), and the header waits until START.
    * - Held group never released
      - Never filled. After STOP the block stays in STOPPED with the group's pages counted in STATUS [25:16], and configuration writes are refused. GROUP_STATUS shows the group present and not released. Its release lets the drain end in IDLE. START, or a core reset (which loses every held page), also ends the STOPPED state.
    * - nfi reset during a drain

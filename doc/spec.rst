@@ -649,16 +649,16 @@ lowest of three seeds rounded down. A core_clk of 1.667 ns runs the core at the
 rate of ``low``, and the AXI latency of 200 ns is then 120 core cycles. In
 ``full`` each path runs at the nfi port's rate, alone or together.
 
-================================ ======== ================ ====== ======
-Data                             core_clk Paths            Spill  Fill
-================================ ======== ================ ====== ======
-workload (40.6%)                 0.909 ns each alone, both 2.90   2.90
-workload (40.6%)                 1.667 ns spill alone      3.96
-workload (40.6%)                 1.667 ns fill alone              3.98
-workload (40.6%)                 1.667 ns both             3.69   3.97
-incompressible, fill ring of 144 0.909 ns fill alone              1.41
-incompressible, fill ring of 144 1.667 ns fill alone              1.98
-================================ ======== ================ ====== ======
+============================= ======== ================ ====== ======
+Data                          core_clk Paths            Spill  Fill
+============================= ======== ================ ====== ======
+40.6% (workload)              0.909 ns each alone, both 2.90   2.90
+40.6% (workload)              1.667 ns spill alone      3.96
+40.6% (workload)              1.667 ns fill alone              3.98
+40.6% (workload)              1.667 ns both             3.69   3.97
+103%, fill ring of 144 beats  0.909 ns fill alone              1.41
+103%, fill ring of 144 beats  1.667 ns fill alone              1.98
+============================= ======== ================ ====== ======
 
 A chunk reaches the unpacker only once all of its beats have arrived, and a read
 burst is issued only with 16 beats of the fill ring free. In a fill ring of 144

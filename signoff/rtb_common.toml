@@ -43,6 +43,11 @@ reason = "FIFO pointers cross in Gray code, one bit changing per beat, into two-
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["header_gray"]
+reason = "count of the page headers accepted at wp_in, in Gray code with one bit changing per header, into a two-flop synchronizer on core_clk; an nfi reset does not clear it, and the core compares it with its own count only six core cycles into that reset, when no header has been accepted for at least as long"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_apb_regs.request_level", "u_apb_regs.acknowledge_level"]
 reason = "request and acknowledge levels of the register handshake between pclk and core_clk"
 
@@ -71,6 +76,11 @@ reason = "the reset synchronizers assert their outputs at once, so the assertion
 scheme = "qualified"
 from = ["u_input_fifo.side_bits", "u_output_fifo.side_bits"]
 reason = "FIFO header flags, read only at entries that the synchronized write pointer has released"
+
+[[crossing]]
+scheme = "qualified"
+from = ["last_header_page"]
+reason = "index of the last page header accepted at wp_in, which changes only with the Gray header count and not while the nfi domain is in reset; ingress loads it on core_clk only when the synchronized count, six core cycles into an nfi reset, shows a header that it never took"
 
 [[crossing]]
 scheme = "qualified"

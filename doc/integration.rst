@@ -168,10 +168,12 @@ Reset          Effect                                              Ports while t
                                                                    ``apb_irq`` falls within three pclk cycles, because the interrupt
                                                                    enables are cleared.
 ``rst_nfi_n``  Both FIFOs are flushed. An accepted page at         ``wp_in_ready`` and ``wp_out_valid`` low within 5 ns, ``wp_out_sop``
-               ``wp_in`` is cut short (INPUT_ABORT), pages being   and ``wp_out_error`` low from the first nfi_clk edge.
-               filled are discarded, and every page not fully read
-               at ``wp_out`` comes again from its header. The run
-               state, registers and held pages stay.
+               ``wp_in`` is cut short (INPUT_ABORT), and so is a   and ``wp_out_error`` low from the first nfi_clk edge.
+               page whose header was still in the input FIFO.
+               Pages being filled are discarded, and every page
+               not fully read at ``wp_out`` comes again from its
+               header. The run state, registers and held pages
+               stay.
 ``rst_apb_n``  HMB_BASE and SPILL_BEATS return to their reset      ``apb_pready`` low within 5 ns, ``apb_pslverr``, ``apb_prdata`` and
                values and an APB transfer in progress ends. The    ``apb_irq`` low from the first pclk edge.
                core runs on with its active configuration.
@@ -333,7 +335,8 @@ Next foggy Send the foggy pages of wordline *n* + 3 once the last beat of fine w
 Cut page   A page cut short by an nfi reset, or by a header in its middle, is reported as
            INPUT_ABORT (IRQ_STATUS bit 4). Send it again in full. Its header waits until
            the cut page has been written, and the group is not filled until the page
-           comes again.
+           comes again. A page whose header an nfi reset flushes from the input FIFO is
+           reported in the same way.
 After STOP Send no page header, only release beats. A header sent after STOP waits at
            the head of the input FIFO until START and holds back every release behind it.
 Drain      Before you wait for IDLE, release every held group, also one whose fine pass
@@ -345,7 +348,11 @@ nfi reset  Discard the part of a page read at ``wp_out``, because every page not
            yet read to its last page, because a release still in the input FIFO is flushed
            with it (bench run ``release_after_reset``). A second release has no effect while
            its group is held. One that reaches a group already freed counts for the next
-           wordline of that slot, so send none for a group that has left.
+           wordline of that slot, so send none for a group that has left. Then, if
+           INPUT_ABORT is set, send again the page that FIRST_ERROR names and every page
+           whose header you sent after it, in the same order. FIRST_ERROR names the
+           earliest page that the reset lost, provided that IRQ_STATUS was clear before
+           the reset (reset check ``input_abort``).
 Core reset Send again every page not yet read at ``wp_out``, with its release, once the
            block runs.
 ========== ================================================================================

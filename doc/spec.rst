@@ -359,6 +359,18 @@ middle of the page) is completed with zero words, so every chunk still reaches
 the HMB. It returns to free once its chunks are acknowledged, and the group stays
 incomplete until the page is sent again.
 
+A page header that an nfi reset flushes from the input FIFO or the ingress skid
+registers is found by counting. The nfi domain counts the page headers (kind 0,
+slot 0 to 2) that pass ``wp_in`` in a 7-bit Gray counter and keeps the index of
+the last one. Neither is cleared by an nfi reset. Ingress counts the page headers
+that it takes, whether they are then accepted or dropped. Six core cycles after
+the core has seen the nfi reset, every count launched before it has arrived, and
+the nfi side accepts nothing until the reset ends. If the counts then differ,
+ingress raises one INPUT_ABORT with the kept index and levels its count. The
+event waits while a page request is unanswered, so a page that the same reset
+cuts is reported first. The FIFO and the skid registers hold at most 66 beats, so
+the two counts never differ by more than 66 and the 7-bit difference is exact.
+
 When the core sees an nfi reset, the scheduler makes the fill path discard its
 pages, stops issuing reads, and waits until every page in flight has been
 reported. It then forgets every page not yet read at ``wp_out``, rewinds each
@@ -450,10 +462,11 @@ and define core_clk as one generated clock at the mux output and axi_aclk on its
 port. In ``shift`` only scan_clk is defined.
 
 The clock domains meet at the two async FIFOs (Gray pointers into two-flop
-synchronizers, data qualified by them), at the configuration from pclk (written
-only while the core is idle, then static), at the request and acknowledge
-handshake between pclk and core_clk, at the mux's select synchronizers, and at
-the resets.
+synchronizers, data qualified by them), at the count of page headers from
+``wp_in`` (a Gray count into a two-flop synchronizer, the last index qualified by
+it), at the configuration from pclk (written only while the core is idle, then
+static), at the request and acknowledge handshake between pclk and core_clk, at
+the mux's select synchronizers, and at the resets.
 
 Resets
 ------

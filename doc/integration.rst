@@ -169,7 +169,8 @@ Reset          Effect                                              Ports while t
                                                                    enables are cleared.
 ``rst_nfi_n``  Both FIFOs are flushed. An accepted page at         ``wp_in_ready`` and ``wp_out_valid`` low within 5 ns, ``wp_out_sop``
                ``wp_in`` is cut short (INPUT_ABORT), and so is a   and ``wp_out_error`` low from the first nfi_clk edge.
-               page whose header was still in the input FIFO.
+               page whose header was still in the input FIFO
+               while the block was RUNNING.
                Pages being filled are discarded, and every page
                not fully read at ``wp_out`` comes again from its
                header. The run state, registers and held pages
@@ -336,7 +337,7 @@ Cut page   A page cut short by an nfi reset, or by a header in its middle, is re
            INPUT_ABORT (IRQ_STATUS bit 4). Send it again in full. Its header waits until
            the cut page has been written, and the group is not filled until the page
            comes again. A page whose header an nfi reset flushes from the input FIFO is
-           reported in the same way.
+           reported in the same way while the block is RUNNING.
 After STOP Send no page header, only release beats. A header sent after STOP waits at
            the head of the input FIFO until START and holds back every release behind it.
 Drain      Before you wait for IDLE, release every held group, also one whose fine pass

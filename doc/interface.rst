@@ -421,8 +421,9 @@ state, the registers and the pages held otherwise stay as they were.
 
 A page header that has passed ``wp_in`` but is still in the input FIFO is flushed
 with it. One more INPUT_ABORT event, with the index of the last page header that
-passed ``wp_in``, reports it after any cut page. Release beats and slot-3 headers
-are flushed without a report. So when INPUT_ABORT is the first error, FIRST_ERROR
+passed ``wp_in``, reports it after any cut page. Release beats, slot-3 headers and
+page headers that wait while the block is not RUNNING (after STOP) are flushed
+without a report, so send such a header again after START. So when INPUT_ABORT is the first error, FIRST_ERROR
 names the earliest page that the reset lost, and every page header sent after that
 page was lost too. The one exception needs a header that cut a page short within
 its first 64 beats, because only then can the input FIFO hold two page headers,
@@ -512,7 +513,7 @@ Requests that meet
    * - Held group never released
      - Never filled. After STOP the block stays in STOPPED with the group's pages counted in STATUS [25:16], and configuration writes are refused. GROUP_STATUS shows the group present and not released. Its release lets the drain end in IDLE. START, or a core reset (which loses every held page), also ends the STOPPED state.
    * - nfi reset during a drain
-     - As in section Resets. Pages being filled are discarded, and every page not fully read at ``wp_out`` is delivered again from its header once the reset has ended. The run state is kept, and a STOP in progress can reach STOPPED while the nfi domain is in reset. The drain then goes on and ends in IDLE once every held page has been read. A release beat still in the input FIFO is flushed, and its group keeps the block in STOPPED until the release is sent again. A page header waiting there is flushed too and reported as INPUT_ABORT.
+     - As in section Resets. Pages being filled are discarded, and every page not fully read at ``wp_out`` is delivered again from its header once the reset has ended. The run state is kept, and a STOP in progress can reach STOPPED while the nfi domain is in reset. The drain then goes on and ends in IDLE once every held page has been read. A release beat still in the input FIFO is flushed, and its group keeps the block in STOPPED until the release is sent again. A page header waiting there is flushed too, without a report, because the block is not RUNNING. Send it again after START.
    * - Core reset during a drain
      - Every held page is lost, and pages already read at ``wp_out`` stay delivered. The block is IDLE after the reset, with the active copy at its reset values, and you must configure it, START it and send the lost pages again.
    * - Mode switch during a drain

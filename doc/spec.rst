@@ -366,7 +366,9 @@ the last one. Neither is cleared by an nfi reset. Ingress counts the page header
 that it takes, whether they are then accepted or dropped. Six core cycles after
 the core has seen the nfi reset, every count launched before it has arrived, and
 the nfi side accepts nothing until the reset ends. If the counts then differ,
-ingress raises one INPUT_ABORT with the kept index and levels its count. The
+ingress levels its count and, while the block is RUNNING, raises one INPUT_ABORT
+with the kept index. A header that waits after STOP would not have been taken, so
+it is flushed without a report. The
 event waits while a page request is unanswered, so a page that the same reset
 cuts is reported first. The FIFO and the skid registers hold at most 66 beats, so
 the two counts never differ by more than 66 and the 7-bit difference is exact.

@@ -363,9 +363,11 @@ When the core sees an nfi reset, the scheduler makes the fill path discard its
 pages, stops issuing reads, and waits until every page in flight has been
 reported. It then forgets every page not yet read at ``wp_out``, rewinds each
 chosen group to its first unread page, and continues with the oldest chosen group
-first. A core reset loses every page and descriptor. The descriptor memories are
-cleared in at most 256 core cycles after the reset ends, and no header is
-accepted meanwhile.
+first. A page whose last beat was read before the reset is still retired until the
+core has seen the reset for six cycles, because the pointer update of that read can
+reach the core after the reset does. A core reset loses every page and descriptor.
+The descriptor memories are cleared in at most 256 core cycles after the reset ends,
+and no header is accepted meanwhile.
 
 Run control
 -----------
@@ -471,9 +473,14 @@ Each domain also sees the resets of the domains it exchanges data with, through
 plain two-flop synchronizers (the nfi domain sees the core reset, the core domain
 sees the nfi reset, and the pclk domain sees the core reset). Each side of an
 async FIFO is held in reset while either its own reset or its view of the other
-side's reset is asserted. The nfi-side FIFO ports close synchronously on nfi_clk
-when the nfi domain sees the core reset, and they are never gated asynchronously
-by the core reset.
+side's reset is asserted. The core's view of the output FIFO's taken pointer is the
+exception. It stays out of reset until the core has seen an nfi reset for six
+cycles, which is within about 20 ns of the fall of ``rst_nfi_n``, and the nfi side
+zeroes the pointer only on the 24th nfi_clk edge of its reset (30 ns), so the zero
+arrives while the view is held in reset. In ``scan_mode`` the view is reset as soon
+as the core sees the nfi reset, and the pointer is zeroed on the third edge. The
+nfi-side FIFO ports close synchronously on nfi_clk when the nfi domain sees the core
+reset, and they are never gated asynchronously by the core reset.
 
 The minimum reset length follows from the slowest of these views, the pclk
 domain's view of a core reset, which must sample the reset on at least one pclk

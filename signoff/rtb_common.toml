@@ -39,7 +39,7 @@ to_ns = "window_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_input_fifo.write_gray", "u_input_fifo.taken_gray", "u_output_fifo.write_gray", "u_output_fifo.taken_gray"]
-reason = "FIFO pointers cross in Gray code, one bit changing per beat, into two-flop synchronizers"
+reason = "FIFO pointers cross in Gray code, one bit changing per beat, into two-flop synchronizers, and the output FIFO's taken pointer is zeroed in a reset only while the core holds its view of it in reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -55,6 +55,7 @@ BENCH_LINES = [
 # only, since some reach into the design by hierarchical name.
 DIRECTED = [
     {"name": "input_abort", "bench": "tests/sim/rtb_input_abort_tb.sv", "top": "rtb_input_abort_tb", "args": []},
+    {"name": "retire_race", "bench": "tests/sim/rtb_retire_race_tb.sv", "top": "rtb_retire_race_tb", "args": []},
 ]
 DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")
 DIRECTED_LINES = [

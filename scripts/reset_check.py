@@ -54,6 +54,7 @@ BENCH_LINES = [
 # Directed benches of cases that a reset meets, each with its own top. They run on the RTL
 # only, since some reach into the design by hierarchical name.
 DIRECTED = [
+    {"name": "apb_reset", "bench": "tests/sim/rtb_apb_reset_tb.sv", "top": "rtb_apb_reset_tb", "args": []},
 ]
 DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")
 DIRECTED_LINES = [

@@ -164,7 +164,8 @@ Reset          Effect                                              Ports while t
 ``rst_core_n`` Every page held, every descriptor and the core      ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and
                registers are lost, both FIFOs are flushed and      ``axi_rready`` low within 5 ns. ``wp_in_ready`` and ``wp_out_valid``
                the AXI master is reset. The pclk registers keep    low one to three nfi_clk cycles after the input falls. A core
-               their values and take configuration writes.         register access ends with ``apb_pslverr`` and read data 0.
+               their values and take configuration writes.         register access still waiting after the first two or three pclk
+                                                                   edges ends with ``apb_pslverr`` and read data 0.
                                                                    ``apb_irq`` falls within three pclk cycles, because the interrupt
                                                                    enables are cleared.
 ``rst_nfi_n``  Both FIFOs are flushed. An accepted page at         ``wp_in_ready`` and ``wp_out_valid`` low within 5 ns, ``wp_out_sop``

@@ -248,7 +248,10 @@ Registers
 The registers are 32 bits wide at byte addresses, little-endian, on APB with
 byte strobes. ``pstrb`` is honoured on read-write fields. A register in the pclk
 domain answers after one wait state. A core register access crosses into
-core_clk and back, so ``apb_pready`` stays low for a few pclk cycles.
+core_clk and back and answers after five wait states, or more if the core clock
+switches source during the access or the core's answer meets a pclk edge. One of
+the five lets the pclk domain see a core reset that comes with the answer (see
+Resets).
 
 ========= =================== ====== ====== ===================================================================================
 Address   Name                Access Domain Fields
@@ -285,7 +288,7 @@ Address   Name                Access Domain Fields
 * a write to GROUP_SEL whose bits [5:0], after merging the strobes, are 48 to 63,
   which name no group (the write is ignored),
 * an access to a core register while the pclk domain sees the core in reset, or
-  one that is still waiting when the core enters reset.
+  one that is still waiting when the pclk domain sees the core enter reset.
 
 Software must use word addresses (``apb_paddr[1:0]`` zero). The registers held in
 the pclk domain ignore ``apb_paddr[1:0]``, while a core register access with
@@ -426,6 +429,13 @@ the configuration, so no page and no address is affected.
 Resets asserted together have the effects of each. After all three the block is
 IDLE with the configuration at its reset values.
 
+A core register access that is waiting when ``rst_core_n`` falls ends with
+``apb_pslverr`` and read data 0. The pclk domain sees the reset on the second pclk
+edge after it falls, or on the third if its synchronizer resolves late, so an access
+whose ``apb_pready`` rises on one of those edges can still complete as usual. Such
+an access carries the core's answer from before the reset. A read then returns the
+register's value, and a write has taken effect before the reset.
+
 Allow three pclk cycles after ``rst_core_n`` rises before you access a core
 register, because the pclk domain sees the end of the core reset two pclk edges
 after its own synchronizer. An access before then gets ``apb_pslverr``.
@@ -529,7 +539,7 @@ Requests that meet
    * - nfi reset while a page leaves at ``wp_out``
      - That page is delivered again from its header after the reset.
    * - Core reset while a core register access waits
-     - The access ends with PSLVERR and read data 0.
+     - The access ends with PSLVERR and read data 0, unless ``apb_pready`` rises on one of the first three pclk edges after ``rst_core_n`` falls (see Resets).
    * - GROUP_SEL written, then GROUP_STATUS read
      - The read shows the new group.
    * - GROUP_SEL written with 48 to 63

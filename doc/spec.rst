@@ -463,9 +463,9 @@ Each domain has its own active-low reset input (``rst_core_n``, ``rst_nfi_n``,
 and releases after two clock edges. In ``scan_mode`` the synchronizer passes the
 raw input. The synchronizers and the clock mux's control flops are the only flops
 with an asynchronous reset, and they are not scanned. Every other flop resets
-synchronously, so it can be a scan flop, and dictionary entries and pipeline data
-have no reset. The pass-through stages have no reset, so the read-return bus keeps
-running through a reset of this block.
+synchronously, so it can be a scan flop. Dictionary entries, pipeline data and the
+core's register answer to pclk have no reset. The pass-through stages have no
+reset, so the read-return bus keeps running through a reset of this block.
 
 Each domain also sees the resets of the domains it exchanges data with, through
 plain two-flop synchronizers (the nfi domain sees the core reset, the core domain
@@ -474,6 +474,14 @@ async FIFO is held in reset while either its own reset or its view of the other
 side's reset is asserted. The nfi-side FIFO ports close synchronously on nfi_clk
 when the nfi domain sees the core reset, and they are never gated asynchronously
 by the core reset.
+
+The core keeps its register answer through a core reset, so that pclk never
+samples an answer half cleared. The pclk domain acts on the synchronized
+acknowledge one pclk cycle after it arrives, which makes every core register access
+one cycle longer. A core reset that fell before the acknowledge was sampled has
+reached the pclk domain's view by then, even through a metastable first stage, and
+the access ends with PSLVERR. An access that ends normally carries the core's
+answer from before the reset.
 
 The minimum reset length follows from the slowest of these views, the pclk
 domain's view of a core reset, which must sample the reset on at least one pclk

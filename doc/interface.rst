@@ -405,7 +405,10 @@ transfer completes in the cycle a reset asserts or during it:
 
 Each domain leaves reset two edges of its own clock after its input rises, and a
 domain that sees another's reset sees its end two edges of its own clock later
-still. The first transfer after a reset ends is handled as usual.
+still. A domain's own reset never makes it see another domain in reset. After an
+nfi reset alone ``wp_in_ready`` rises on the third nfi_clk edge after
+``rst_nfi_n`` rises, and after an APB reset alone the core registers answer from
+the first transfer. The first transfer after a reset ends is handled as usual.
 
 ``rst_core_n`` alone loses every page held, every descriptor and all core
 registers (run state, active configuration, interrupts, FIRST_ERROR, counters and

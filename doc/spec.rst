@@ -463,17 +463,22 @@ Each domain has its own active-low reset input (``rst_core_n``, ``rst_nfi_n``,
 and releases after two clock edges. In ``scan_mode`` the synchronizer passes the
 raw input. The synchronizers and the clock mux's control flops are the only flops
 with an asynchronous reset, and they are not scanned. Every other flop resets
-synchronously, so it can be a scan flop. Dictionary entries, pipeline data and the
-core's register answer to pclk have no reset. The pass-through stages have no
+synchronously, so it can be a scan flop. Dictionary entries, pipeline data, the
+core's register answer to pclk and the synchronizers that carry a reset or the
+core's idle state to another domain have no reset. The pass-through stages have no
 reset, so the read-return bus keeps running through a reset of this block.
 
 Each domain also sees the resets of the domains it exchanges data with, through
 plain two-flop synchronizers (the nfi domain sees the core reset, the core domain
-sees the nfi reset, and the pclk domain sees the core reset). Each side of an
-async FIFO is held in reset while either its own reset or its view of the other
-side's reset is asserted. The nfi-side FIFO ports close synchronously on nfi_clk
-when the nfi domain sees the core reset, and they are never gated asynchronously
-by the core reset.
+sees the nfi reset, and the pclk domain sees the core reset). These views keep
+sampling through their own domain's reset, so that a domain never sees another in
+reset only because it was reset itself. They start unknown at power-up and hold
+the other domain's reset two edges of their clock later, well within the minimum
+reset length. The pclk domain's view of the core's idle state works the same way.
+Each side of an async FIFO is held in reset while either its own reset or its view
+of the other side's reset is asserted. The nfi-side FIFO ports close synchronously
+on nfi_clk when the nfi domain sees the core reset, and they are never gated
+asynchronously by the core reset.
 
 The core keeps its register answer through a core reset, so that pclk never
 samples an answer half cleared. The pclk domain acts on the synchronized

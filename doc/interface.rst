@@ -405,10 +405,9 @@ transfer completes in the cycle a reset asserts or during it:
 
 Each domain leaves reset two edges of its own clock after its input rises, and a
 domain that sees another's reset sees its end two edges of its own clock later
-still. A domain's own reset never makes it see another domain in reset. After an
-nfi reset alone ``wp_in_ready`` rises on the third nfi_clk edge after
-``rst_nfi_n`` rises, and after an APB reset alone the core registers answer from
-the first transfer. The first transfer after a reset ends is handled as usual.
+still. A domain's own reset never makes it see another domain in reset, so after
+an nfi reset alone ``wp_in_ready`` rises on the third nfi_clk edge after
+``rst_nfi_n`` rises. The first transfer after a reset ends is handled as usual.
 
 ``rst_core_n`` alone loses every page held, every descriptor and all core
 registers (run state, active configuration, interrupts, FIRST_ERROR, counters and
@@ -435,7 +434,7 @@ IDLE with the configuration at its reset values.
 A core register access that is waiting when ``rst_core_n`` falls ends with
 ``apb_pslverr`` and read data 0. The pclk domain sees the reset on the second pclk
 edge after it falls, or on the third if its synchronizer resolves late, so an access
-whose ``apb_pready`` rises on one of those edges can still complete as usual. Such
+whose ``apb_pready`` rises no later than that edge can still complete as usual. Such
 an access carries the core's answer from before the reset. A read then returns the
 register's value, and a write has taken effect before the reset.
 

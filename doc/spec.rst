@@ -472,9 +472,9 @@ Each domain also sees the resets of the domains it exchanges data with, through
 plain two-flop synchronizers (the nfi domain sees the core reset, the core domain
 sees the nfi reset, and the pclk domain sees the core reset). These views keep
 sampling through their own domain's reset, so that a domain never sees another in
-reset only because it was reset itself. They start unknown at power-up and hold
-the other domain's reset two edges of their clock later, well within the minimum
-reset length. The pclk domain's view of the core's idle state works the same way.
+reset only because it was reset itself. They start unknown at power-up and show
+the other domain's reset two edges of their own clock after it asserts, well within
+the minimum reset length. The pclk domain's view of the core's idle state works the same way.
 Each side of an async FIFO is held in reset while either its own reset or its view
 of the other side's reset is asserted. The nfi-side FIFO ports close synchronously
 on nfi_clk when the nfi domain sees the core reset, and they are never gated

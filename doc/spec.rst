@@ -486,22 +486,39 @@ Each domain has its own active-low reset input (``rst_core_n``, ``rst_nfi_n``,
 and releases after two clock edges. In ``scan_mode`` the synchronizer passes the
 raw input. The synchronizers and the clock mux's control flops are the only flops
 with an asynchronous reset, and they are not scanned. Every other flop resets
-synchronously, so it can be a scan flop, and dictionary entries and pipeline data
-have no reset. The pass-through stages have no reset, so the read-return bus keeps
-running through a reset of this block.
+synchronously, so it can be a scan flop. Dictionary entries, pipeline data, the
+core's register answer to pclk and the synchronizers that carry a reset or the
+core's idle state to another domain have no reset. The pass-through stages have no
+reset, so the read-return bus keeps running through a reset of this block.
 
 Each domain also sees the resets of the domains it exchanges data with, through
 plain two-flop synchronizers (the nfi domain sees the core reset, the core domain
-sees the nfi reset, and the pclk domain sees the core reset). Each side of an
-async FIFO is held in reset while either its own reset or its view of the other
-side's reset is asserted. The core's view of the output FIFO's taken pointer is the
-exception. It stays out of reset until the core has seen an nfi reset for six
-cycles, which is within about 20 ns of the fall of ``rst_nfi_n``, and the nfi side
-zeroes the pointer only on the 24th nfi_clk edge of its reset (30 ns), so the zero
-arrives while the view is held in reset. In ``scan_mode`` the view is reset as soon
-as the core sees the nfi reset, and the pointer is zeroed on the third edge. The
-nfi-side FIFO ports close synchronously on nfi_clk when the nfi domain sees the core
-reset, and they are never gated asynchronously by the core reset.
+sees the nfi reset, and the pclk domain sees the core reset). These views keep
+sampling through their own domain's reset, so that a domain never sees another in
+reset only because it was reset itself. They start unknown at power-up and show
+the other domain's reset two edges of their own clock after it asserts, well within
+the minimum reset length. The pclk domain's view of the core's idle state works the same way.
+Each side of an async FIFO is held in reset while either its own reset or its view
+of the other side's reset is asserted. A FIFO pointer changes several Gray bits
+when it is zeroed, so it is zeroed only once the other side must be holding its
+view of it in reset: the input FIFO's write pointer and the output FIFO's taken
+pointer on the 24th nfi_clk edge of a reset (30 ns), and the output FIFO's write
+pointer on the 16th core_clk edge. The core's view of the output FIFO's taken
+pointer stays out of reset until the core has seen an nfi reset for six cycles,
+which is within about 20 ns of the fall of ``rst_nfi_n``, so every read made
+before the reset is counted before the zero arrives. In ``scan_mode`` that view is
+reset as soon as the core sees the nfi reset, and every pointer is zeroed on the
+third edge. The nfi-side FIFO ports close synchronously on nfi_clk when the nfi
+domain sees the core reset, and they are never gated asynchronously by the core
+reset.
+
+The core keeps its register answer through a core reset, so that pclk never
+samples an answer half cleared. The pclk domain acts on the synchronized
+acknowledge one pclk cycle after it arrives, which makes every core register access
+one cycle longer. A core reset that fell before the acknowledge was sampled has
+reached the pclk domain's view by then, even through a metastable first stage, and
+the access ends with PSLVERR. An access that ends normally carries the core's
+answer from before the reset.
 
 The minimum reset length follows from the slowest of these views, the pclk
 domain's view of a core reset, which must sample the reset on at least one pclk

@@ -56,6 +56,7 @@ BENCH_LINES = [
 DIRECTED = [
     {"name": "input_abort", "bench": "tests/sim/rtb_input_abort_tb.sv", "top": "rtb_input_abort_tb", "args": []},
     {"name": "retire_race", "bench": "tests/sim/rtb_retire_race_tb.sv", "top": "rtb_retire_race_tb", "args": []},
+    {"name": "apb_reset", "bench": "tests/sim/rtb_apb_reset_tb.sv", "top": "rtb_apb_reset_tb", "args": []},
 ]
 DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")
 DIRECTED_LINES = [

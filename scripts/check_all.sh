@@ -9,8 +9,10 @@ opened=0
 failures=()
 mkdir -p build/checks
 
-# a step whose name stands in signoff/pending is a listed miss: its failure is reported, not
-# counted, and a listed step that passes fails so that its row gets removed
+# A step whose name stands in signoff/pending is open only when it passes and its log has an
+# open line, which its own check prints while the measured figure is no worse than the row's.
+# A failed step fails, listed or not, and a listed step that passes with no open line fails so
+# that its row gets removed.
 listed() {
     [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
 }
@@ -63,19 +65,17 @@ judge() {
     local label="$4"
     local log="build/checks/$name.log"
     [ -n "$label" ] && echo "== $name $label"
-    if [ "$status" -eq 0 ]; then
-        if listed "$name"; then
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "   FAIL ($((SECONDS - start)) s): passes but is listed in signoff/pending, remove the row"
-        else
-            passed=$((passed + 1))
-            echo "   pass ($((SECONDS - start)) s)"
-        fi
-    elif listed "$name"; then
+    if [ "$status" -eq 0 ] && listed "$name" && grep -q "^  open  " "$log"; then
         opened=$((opened + 1))
-        echo "   open ($((SECONDS - start)) s), listed in signoff/pending, last lines of $log:"
-        tail -8 "$log" | sed 's/^/   | /'
+        echo "   open ($((SECONDS - start)) s), listed in signoff/pending and held by its figure:"
+        grep "^  open  " "$log" | sed 's/^/   | /'
+    elif [ "$status" -eq 0 ] && listed "$name"; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s): passes but is listed in signoff/pending, remove the row"
+    elif [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")

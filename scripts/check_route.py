@@ -16,27 +16,35 @@ args = parser.parse_args()
 build = Path(args.build)
 stage = args.stage
 
-# read the open items that the project lists for its own checks
-pending = set()
+# read the open items that the project lists for its own checks, each with its reason
+pending = {}
 pending_file = Path(args.pending)
 if pending_file.exists():
     for line in pending_file.read_text().splitlines():
-        key = line.split(maxsplit=1)[0] if line.strip() and not line.startswith("#") else ""
-        if key and ":" not in key:
-            pending.add(key)
+        fields = line.split(maxsplit=1) if line.strip() and not line.startswith("#") else []
+        if fields and ":" not in fields[0]:
+            pending[fields[0]] = fields[1] if len(fields) > 1 else ""
 
 failures = []
 opened = []
 
 
-def judge(key, ok, text):
+# A failed item is open only while its key is listed and held says that its figure is no worse
+# than the row's figure. An item without a figure to hold (held None) fails even when listed.
+def judge(key, ok, text, held=None, figure=""):
     if ok and key in pending:
         print(f"  ok    {text} (listed as {key} in {pending_file}, which can go)")
     elif ok:
         print(f"  ok    {text}")
-    elif key in pending:
-        print(f"  open  {text} (listed as {key})")
+    elif key in pending and held:
+        print(f"  open  {text} (listed as {key} with {figure})")
         opened.append(key)
+    elif key in pending and held is None:
+        print(f"  FAIL  {text} (listed as {key} without a figure that this check reads)")
+        failures.append(key)
+    elif key in pending:
+        print(f"  FAIL  {text}, worse than the {figure} listed as {key}")
+        failures.append(key)
     else:
         print(f"  FAIL  {text}")
         failures.append(key)
@@ -81,13 +89,29 @@ expected_first = ["first"] if stage == "route" else []
 if kinds[:len(expected_first)] != expected_first or "incremental" not in kinds:
     print(f"  FAIL  expected {' and '.join(expected_first + ['incremental'])} global routes, read {kinds or 'none'}")
     failures.append("route_report")
+
+# A listed overflow gives the tracks that each kind of global route may end over, in its reason
+# as [figure first N tracks, incremental N tracks].
+allowed = {}
+if "route_overflow" in pending:
+    figure = re.search(r"\[figure ([^]]*)\]", pending["route_overflow"])
+    for kind in ("first", "incremental"):
+        match = re.search(rf"\b{kind} (\d+) tracks\b", figure.group(1)) if figure else None
+        if match:
+            allowed[kind] = int(match.group(1))
+        else:
+            print(f"  FAIL  route_overflow in {pending_file} gives no figure for the {kind} global route")
+            failures.append("route_pending")
+
 reports = {"first": "congestion_first.rpt", "incremental": "congestion_repair.rpt"}
 for kind, tracks in routes:
     if tracks is None:
         print(f"  FAIL  {kind} global route: final overflow not read")
         failures.append("route_report")
         continue
-    judge("route_overflow", tracks == 0, f"{kind} global route ends {tracks} tracks over the derated capacity")
+    held = tracks <= allowed[kind] if kind in allowed else None
+    judge("route_overflow", tracks == 0, f"{kind} global route ends {tracks} tracks over the derated capacity",
+          held, f"{allowed.get(kind)} tracks")
 
     # The router writes a congestion report only where overflow is left, so one that lists
     # edges after a clean route means the log was misread.

@@ -57,6 +57,7 @@ DIRECTED = [
     {"name": "input_abort", "bench": "tests/sim/rtb_input_abort_tb.sv", "top": "rtb_input_abort_tb", "args": []},
     {"name": "retire_race", "bench": "tests/sim/rtb_retire_race_tb.sv", "top": "rtb_retire_race_tb", "args": []},
     {"name": "apb_reset", "bench": "tests/sim/rtb_apb_reset_tb.sv", "top": "rtb_apb_reset_tb", "args": []},
+    {"name": "pointer_zero", "bench": "tests/sim/rtb_pointer_zero_tb.sv", "top": "rtb_pointer_zero_tb", "args": []},
 ]
 DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")
 DIRECTED_LINES = [

@@ -59,6 +59,7 @@ DIRECTED = [
     {"name": "apb_reset", "bench": "tests/sim/rtb_apb_reset_tb.sv", "top": "rtb_apb_reset_tb", "args": []},
     {"name": "pointer_zero", "bench": "tests/sim/rtb_pointer_zero_tb.sv", "top": "rtb_pointer_zero_tb", "args": []},
 ]
+INCLUDE = re.compile(r'^\s*`include\s+"([^"]+)"', re.MULTILINE)
 DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")
 DIRECTED_LINES = [
     re.compile(r"case .+$"),
@@ -79,6 +80,16 @@ def bench_text(line):
     # A failure comes through $error, so the simulator puts its own words before the text.
     position = line.find(PREFIX)
     return None if position < 0 else line[position + len(PREFIX):]
+
+
+def check_includes(bench_file):
+    # The simulator looks for an include in the folder of the file that names it.
+    with open(bench_file) as handle:
+        names = INCLUDE.findall(handle.read())
+    for name in names:
+        path = os.path.join(os.path.dirname(bench_file), name)
+        if not os.path.isfile(path):
+            raise CheckError(f"missing file {path}")
 
 
 def read_log(lines, run):
@@ -176,6 +187,7 @@ def directed_run(simulate, root, rtl_files, bench, out, timeout):
     bench_file = os.path.join(root, bench["bench"])
     if not os.path.isfile(bench_file):
         raise CheckError(f"missing file {bench_file}")
+    check_includes(bench_file)
     with open(file_list, "w") as handle:
         handle.write("\n".join(rtl_files + [bench_file]) + "\n")
     command = list(simulate) + [bench["top"], file_list] + list(bench.get("args", []))
@@ -293,6 +305,7 @@ def main():
     for path in files:
         if not os.path.isfile(path):
             raise CheckError(f"missing file {path}")
+    check_includes(files[-1])
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")

@@ -4,7 +4,9 @@ module rtb_apb_reset_tb;
   timeunit 1ns;
   timeprecision 10fs;
 
-  localparam realtime RESET_LENGTH = 50ns;
+  // The block runs in full mode with no page, so the AXI port stays quiet.
+  `include "rtb_bench.svh"
+
   localparam realtime PCLK_PERIOD = 10ns;
   localparam realtime RUN_LIMIT = 150us;
   localparam int SWEEP_LAST_NS = 70;
@@ -13,70 +15,13 @@ module rtb_apb_reset_tb;
   // those edges may complete as usual.
   localparam realtime CORE_RESET_SEEN = 2 * PCLK_PERIOD;
 
-  localparam logic [11:0] ADDR_ID = 12'h000;
-  localparam logic [11:0] ADDR_CTRL = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_HMB_BASE_LO = 12'h010;
-  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h034;
-  localparam logic [11:0] ADDR_GROUP_SEL = 12'h050;
-  localparam logic [31:0] ID_VALUE = 32'h5254_4201;
-  localparam logic [31:0] STATUS_RUNNING = 32'h1;
-  localparam logic [31:0] STATUS_IDLE = 32'h4;
   localparam logic [31:0] CUT_GROUP = 32'd7;
   localparam logic [31:0] RUN_GROUP = 32'd21;
   localparam logic [31:0] RUN_IRQ_ENABLE = 32'h2a;
   localparam logic [31:0] CUT_IRQ_ENABLE = 32'h55;
 
-  logic clk_sys = 0;
-  logic clk_lp = 0;
-  logic nfi_clk = 0;
-  logic pclk = 0;
-  logic rst_core_n = 0;
-  logic rst_nfi_n = 0;
-  logic rst_apb_n = 0;
-  logic wp_in_ready;
-  logic apb_psel = 0;
-  logic apb_penable = 0;
-  logic apb_pwrite = 0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-
-  // The block runs in full mode with no page, so the AXI port stays quiet.
-  rtb dut (
-    .clk_sys(clk_sys), .clk_lp(clk_lp), .nfi_clk(nfi_clk), .pclk(pclk), .scan_clk(1'b0),
-    .core_clk_sel(1'b0), .core_clk_sel_ack(),
-    .rst_core_n(rst_core_n), .rst_nfi_n(rst_nfi_n), .rst_apb_n(rst_apb_n),
-    .scan_mode(1'b0), .scan_en(1'b0), .scan_in('0), .scan_out(),
-    .wp_in_valid(1'b0), .wp_in_ready(wp_in_ready), .wp_in_sop(1'b0), .wp_in_data('0),
-    .wp_out_valid(), .wp_out_ready(1'b1), .wp_out_sop(), .wp_out_error(), .wp_out_data(),
-    .rr_in_data('0), .rr_in_side('0), .rr_out_data(), .rr_out_side(),
-    .axi_aclk(), .axi_awid(), .axi_awaddr(), .axi_awlen(), .axi_awsize(), .axi_awburst(),
-    .axi_awvalid(), .axi_awready(1'b1),
-    .axi_wdata(), .axi_wstrb(), .axi_wlast(), .axi_wvalid(), .axi_wready(1'b1),
-    .axi_bid('0), .axi_bresp('0), .axi_bvalid(1'b0), .axi_bready(),
-    .axi_arid(), .axi_araddr(), .axi_arlen(), .axi_arsize(), .axi_arburst(),
-    .axi_arvalid(), .axi_arready(1'b1),
-    .axi_rid('0), .axi_rdata('0), .axi_rresp('0), .axi_rlast(1'b0), .axi_rvalid(1'b0), .axi_rready(),
-    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata), .apb_pstrb(4'hf), .apb_prdata(apb_prdata), .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr), .apb_irq()
-  );
-
   // Rising edges fall on half picoseconds and resets move on quarter picoseconds, so a
   // reset never meets an edge.
-  task automatic run_clock(ref logic clock, input realtime period, input realtime phase);
-    #(phase);
-    forever begin
-      clock = 1;
-      #(period / 2);
-      clock = 0;
-      #(period / 2);
-    end
-  endtask
-
   initial begin
     fork
       run_clock(clk_sys, 0.909ns, 0.2005ns);

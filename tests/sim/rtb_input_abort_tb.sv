@@ -4,7 +4,8 @@ module rtb_input_abort_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
-  localparam realtime RESET_LENGTH = 50ns;
+  `include "rtb_bench.svh"
+
   localparam realtime QUIET_LIMIT = 3us;
   localparam realtime IDLE_LIMIT = 5us;
   localparam realtime RUN_LIMIT = 5000us;
@@ -13,55 +14,11 @@ module rtb_input_abort_tb;
   localparam int FULL_SWEEP = 6;
   localparam int LOW_SWEEP = 100;
 
-  localparam logic [11:0] CTRL = 12'h004;
-  localparam logic [11:0] STATUS = 12'h008;
-  localparam logic [11:0] IRQ_STATUS = 12'h030;
-  localparam logic [11:0] FIRST_ERROR = 12'h038;
-  localparam logic [11:0] CNT_DELIVERED = 12'h044;
-  localparam logic [11:0] CNT_DROPPED = 12'h048;
-  localparam logic [11:0] GROUP_SEL = 12'h050;
-  localparam logic [11:0] GROUP_STATUS = 12'h054;
-
   // group 9 is die 3 slot 0, pages 0x0c0 to 0x0cf
   localparam int GROUP = 9;
   localparam int FIRST_PAGE = 10'h0c0;
   localparam int LAST_PAGE = 10'h0cf;
-  localparam int PAGE_BEATS = 512;
   localparam logic [15:0] DEADLINE = 16'h0340;
-
-  // ports
-  logic clk_sys = 0, clk_lp = 0, nfi_clk = 0, pclk = 0, scan_clk = 0;
-  logic core_clk_sel = 0, core_clk_sel_ack;
-  logic rst_core_n = 0, rst_nfi_n = 0, rst_apb_n = 0;
-  logic scan_mode = 0, scan_en = 0;
-  logic [7:0] scan_in = '0, scan_out;
-
-  logic wp_in_valid = 0, wp_in_ready, wp_in_sop = 0;
-  logic [255:0] wp_in_data = '0;
-  logic wp_out_valid, wp_out_ready = 1, wp_out_sop, wp_out_error;
-  logic [255:0] wp_out_data;
-  logic [511:0] rr_in_data = '0, rr_out_data;
-  logic [31:0] rr_in_side = '0, rr_out_side;
-
-  logic axi_aclk;
-  logic [3:0] axi_awid, axi_arid, axi_bid = 4'h0, axi_rid = 4'h1;
-  logic [39:0] axi_awaddr, axi_araddr;
-  logic [7:0] axi_awlen, axi_arlen;
-  logic [2:0] axi_awsize, axi_arsize;
-  logic [1:0] axi_awburst, axi_arburst, axi_bresp = 2'b00, axi_rresp = 2'b00;
-  logic axi_awvalid, axi_awready = 1, axi_wvalid, axi_wready = 1, axi_wlast;
-  logic [255:0] axi_wdata, axi_rdata = '0;
-  logic [31:0] axi_wstrb;
-  logic axi_bvalid = 0, axi_bready, axi_arvalid, axi_arready = 1;
-  logic axi_rvalid = 0, axi_rready, axi_rlast = 0;
-
-  logic apb_psel = 0, apb_penable = 0, apb_pwrite = 0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0, apb_prdata;
-  logic [3:0] apb_pstrb = 4'hf;
-  logic apb_pready, apb_pslverr, apb_irq;
-
-  rtb dut (.*);
 
   int errors = 0;
   int case_errors = 0;
@@ -76,16 +33,6 @@ module rtb_input_abort_tb;
   endfunction
 
   // clocks
-  task automatic run_clock(ref logic clock, input realtime period, input realtime phase);
-    #(phase);
-    forever begin
-      clock = 1;
-      #(period / 2);
-      clock = 0;
-      #(period - period / 2);
-    end
-  endtask
-
   initial begin
     fork
       run_clock(clk_sys, 0.909ns, 0.2005ns);
@@ -340,10 +287,10 @@ module rtb_input_abort_tb;
     rst_nfi_n = 1;
     rst_apb_n = 1;
     repeat (4) @(posedge pclk);
-    wait_register("STATUS after the resets", STATUS, '1, 32'h4, 2us);
-    apb_write(CTRL, 32'h1);
-    apb_write(GROUP_SEL, GROUP);
-    expect_register("STATUS after START", STATUS, 32'h1);
+    wait_register("STATUS after the resets", ADDR_STATUS, '1, 32'h4, 2us);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_write(ADDR_GROUP_SEL, GROUP);
+    expect_register("STATUS after START", ADDR_STATUS, 32'h1);
   endtask
 
   // One case: pages 0 to 14 and the release, the header of page 15, and an nfi reset a
@@ -375,7 +322,7 @@ module rtb_input_abort_tb;
       send_page(index, 0);
     send_release();
     if (!low_mode)
-      wait_register("GROUP_STATUS before page 15", GROUP_STATUS, '1, 32'h5_7fff, 40us);
+      wait_register("GROUP_STATUS before page 15", ADDR_GROUP_STATUS, '1, 32'h5_7fff, 40us);
     send_page(LAST_PAGE, 0);
 
     // reset the nfi domain between two edges
@@ -392,8 +339,8 @@ module rtb_input_abort_tb;
     // handed over after it.
     send_release();
     repeat (4) @(posedge pclk);
-    apb_read(IRQ_STATUS, irq);
-    apb_read(FIRST_ERROR, first_error);
+    apb_read(ADDR_IRQ_STATUS, irq);
+    apb_read(ADDR_FIRST_ERROR, first_error);
     if (irq[4]) begin
       named = first_error[9:0];
       if (first_error[31] !== 1'b1 || first_error[18:16] !== 3'd4)
@@ -409,7 +356,7 @@ module rtb_input_abort_tb;
       end
     end
     if (irq !== '0)
-      apb_write(IRQ_STATUS, irq);
+      apb_write(ADDR_IRQ_STATUS, irq);
     $display("reset-check: case %s: %0d data beats in, %0d of 64 cycles stalled before the header, IRQ_STATUS %h, %0d pages sent again%s",
              case_name, beats_in, stalls_before_header, irq, resend.size(),
              resend.size() > 0 ? $sformatf(" from %h", resend[0]) : "");
@@ -420,12 +367,12 @@ module rtb_input_abort_tb;
       @(posedge nfi_clk);
     if (pages_out != 16)
       fail($sformatf("%0d of 16 pages delivered, next expected %h", pages_out, next_page));
-    apb_write(CTRL, 32'h2);
-    wait_register("STATUS after STOP", STATUS, '1, 32'h4, IDLE_LIMIT);
-    expect_register("CNT_DELIVERED", CNT_DELIVERED, 16);
-    expect_register("CNT_DROPPED", CNT_DROPPED, 0);
-    expect_register("GROUP_STATUS at the end", GROUP_STATUS, 0);
-    expect_register("IRQ_STATUS at the end", IRQ_STATUS, 0);
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_register("STATUS after STOP", ADDR_STATUS, '1, 32'h4, IDLE_LIMIT);
+    expect_register("CNT_DELIVERED", ADDR_CNT_DELIVERED, 16);
+    expect_register("CNT_DROPPED", ADDR_CNT_DROPPED, 0);
+    expect_register("GROUP_STATUS at the end", ADDR_GROUP_STATUS, 0);
+    expect_register("IRQ_STATUS at the end", ADDR_IRQ_STATUS, 0);
     $display("reset-check: case %s: %0d pages out by %0.3f ns, %0d errors", case_name, pages_out, $realtime,
              case_errors);
   endtask

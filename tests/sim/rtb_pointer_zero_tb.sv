@@ -4,10 +4,9 @@ module rtb_pointer_zero_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
-  localparam realtime RESET_LENGTH = 50ns;
+  `include "rtb_bench.svh"
+
   localparam realtime CASE_LIMIT = 200us;
-  localparam int PAGE_BEATS = 512;
-  localparam int GROUP_PAGES = 16;
   localparam int ERRORS_SHOWN = 3;
 
   // group 16 is die 5 slot 1, pages 0x150 to 0x15f
@@ -27,8 +26,6 @@ module rtb_pointer_zero_tb;
     GROUP_SEL = 12'h050
   } register_t;
 
-  localparam logic [31:0] STATUS_RUNNING = 32'h1;
-  localparam logic [31:0] STATUS_IDLE = 32'h4;
   localparam logic [31:0] INPUT_ABORT = 32'h10;
 
   // An nfi reset meets the input FIFO and a core reset the output FIFO, while the other
@@ -60,36 +57,6 @@ module rtb_pointer_zero_tb;
     '{CORE, 1'b0, 15, PAGE_BEATS, 1'b1, 3.5ns},
     '{CORE, 1'b1, 15, PAGE_BEATS, 1'b1, 2.5ns}
   };
-
-  // ports in use
-  logic clk_sys = 0, clk_lp = 0, nfi_clk = 0, pclk = 0;
-  logic rst_core_n = 0, rst_nfi_n = 0, rst_apb_n = 0;
-  logic core_clk_sel = 0;
-  logic wp_in_valid = 0, wp_in_ready, wp_in_sop = 0;
-  logic [255:0] wp_in_data = '0;
-  logic wp_out_valid, wp_out_sop, wp_out_error;
-  logic [255:0] wp_out_data;
-  logic axi_aclk;
-  logic [39:0] axi_awaddr, axi_araddr;
-  logic [7:0] axi_arlen;
-  logic axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready;
-  logic [255:0] axi_wdata, axi_rdata = '0;
-  logic axi_bvalid = 0, axi_rvalid = 0, axi_rlast = 0;
-  logic apb_psel = 0, apb_penable = 0, apb_pwrite = 0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0, apb_prdata;
-  logic apb_pready, apb_pslverr;
-
-  // ports that the cases leave unused
-  rtb dut (
-    .*,
-    .scan_clk(1'b0), .scan_mode(1'b0), .scan_en(1'b0), .scan_in('0), .scan_out(),
-    .core_clk_sel_ack(), .wp_out_ready(1'b1), .apb_pstrb(4'hf), .apb_irq(),
-    .rr_in_data('0), .rr_in_side('0), .rr_out_data(), .rr_out_side(),
-    .axi_awid(), .axi_awlen(), .axi_awsize(), .axi_awburst(), .axi_awready(1'b1), .axi_wstrb(), .axi_wready(1'b1),
-    .axi_bid(4'h0), .axi_bresp(2'b00), .axi_arid(), .axi_arsize(), .axi_arburst(), .axi_arready(1'b1),
-    .axi_rid(4'h1), .axi_rresp(2'b00)
-  );
 
   // count every error and show the first few of each case
   int errors = 0;

@@ -4,116 +4,13 @@ module rtb_reset_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
-  localparam realtime RESET_LENGTH = 50ns;
+  `include "rtb_bench.svh"
+
   localparam realtime RUN_LIMIT = 200us;
 
-  localparam logic [31:0] ID_VALUE = 32'h5254_4201;
-  localparam logic [11:0] ADDR_ID = 12'h000;
-  localparam logic [11:0] ADDR_CTRL = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_HMB_BASE_LO = 12'h010;
-  localparam logic [11:0] ADDR_HMB_BASE_HI = 12'h014;
-  localparam logic [11:0] ADDR_SPILL_BEATS = 12'h018;
-  localparam logic [11:0] ADDR_ACTIVE_BASE_LO = 12'h020;
-  localparam logic [11:0] ADDR_ACTIVE_BASE_HI = 12'h024;
-  localparam logic [11:0] ADDR_ACTIVE_SPILL_BEATS = 12'h028;
-  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h030;
-  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h034;
-  localparam logic [11:0] ADDR_FIRST_ERROR = 12'h038;
-  localparam logic [11:0] ADDR_CNT_SPILLED = 12'h040;
-  localparam logic [11:0] ADDR_CNT_DELIVERED = 12'h044;
-  localparam logic [11:0] ADDR_CNT_DROPPED = 12'h048;
-  localparam logic [11:0] ADDR_CNT_ERRORS = 12'h04C;
-  localparam logic [11:0] ADDR_GROUP_SEL = 12'h050;
-  localparam logic [11:0] ADDR_GROUP_STATUS = 12'h054;
-  localparam logic [11:0] ADDR_GROUP_DEADLINE = 12'h058;
-
-  localparam logic [31:0] STATUS_RUNNING = 32'h1;
-  localparam logic [31:0] STATUS_IDLE = 32'h4;
   localparam logic [6:0] IRQ_DROP = 7'h01;
   localparam logic [6:0] IRQ_INPUT_ABORT = 7'h10;
-  localparam int PAGE_BEATS = 512;
-  localparam int GROUP_PAGES = 16;
   localparam logic [39:0] WINDOW_BYTES = 40'h180_0000;
-
-  // clocks, resets and scan
-  logic clk_sys = 0;
-  logic clk_lp = 0;
-  logic nfi_clk = 0;
-  logic pclk = 0;
-  logic scan_clk = 0;
-  logic core_clk_sel;
-  logic core_clk_sel_ack;
-  logic rst_core_n;
-  logic rst_nfi_n;
-  logic rst_apb_n;
-  logic scan_mode = 0;
-  logic scan_en = 0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-
-  // write path
-  logic wp_in_valid = 0;
-  logic wp_in_ready;
-  logic wp_in_sop = 0;
-  logic [255:0] wp_in_data = '0;
-  logic wp_out_valid;
-  logic wp_out_ready = 1;
-  logic wp_out_sop;
-  logic wp_out_error;
-  logic [255:0] wp_out_data;
-
-  // read-return pass-through, not checked here
-  logic [511:0] rr_in_data = '0;
-  logic [31:0] rr_in_side = '0;
-  logic [511:0] rr_out_data;
-  logic [31:0] rr_out_side;
-
-  // AXI
-  logic axi_aclk;
-  logic [3:0] axi_awid;
-  logic [39:0] axi_awaddr;
-  logic [7:0] axi_awlen;
-  logic [2:0] axi_awsize;
-  logic [1:0] axi_awburst;
-  logic axi_awvalid;
-  logic axi_awready = 1;
-  logic [255:0] axi_wdata;
-  logic [31:0] axi_wstrb;
-  logic axi_wlast;
-  logic axi_wvalid;
-  logic axi_wready = 1;
-  logic [3:0] axi_bid = '0;
-  logic [1:0] axi_bresp = '0;
-  logic axi_bvalid = 0;
-  logic axi_bready;
-  logic [3:0] axi_arid;
-  logic [39:0] axi_araddr;
-  logic [7:0] axi_arlen;
-  logic [2:0] axi_arsize;
-  logic [1:0] axi_arburst;
-  logic axi_arvalid;
-  logic axi_arready = 1;
-  logic [3:0] axi_rid = 4'h1;
-  logic [255:0] axi_rdata = '0;
-  logic [1:0] axi_rresp = '0;
-  logic axi_rlast = 0;
-  logic axi_rvalid = 0;
-  logic axi_rready;
-
-  // APB
-  logic apb_psel = 0;
-  logic apb_penable = 0;
-  logic apb_pwrite = 0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [3:0] apb_pstrb = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic apb_irq;
-
-  rtb dut (.*);
 
   // run settings
   string reset_case;
@@ -184,18 +81,6 @@ module rtb_reset_tb;
     data[13:12] = 2'd1;
     return data;
   endfunction
-
-  // clocks
-
-  task automatic drive_clock(ref logic clock, input realtime period, input realtime phase);
-    #(phase);
-    forever begin
-      clock = 1;
-      #(period / 2);
-      clock = 0;
-      #(period - period / 2);
-    end
-  endtask
 
   // reset views
   // Rising edges fall on half picoseconds and resets move on quarter picoseconds, so a reset
@@ -825,11 +710,11 @@ module rtb_reset_tb;
     apb_probe();
     $display("reset-check: reset %s, mode %s, start %s, seed %0d, group %0d", reset_case, mode, start, seed, group);
     fork
-      drive_clock(clk_sys, 0.909ns, $urandom_range(908) * 1ps + 0.5ps);
-      drive_clock(clk_lp, 1.667ns, $urandom_range(1666) * 1ps + 0.5ps);
-      drive_clock(nfi_clk, 1.25ns, $urandom_range(1249) * 1ps + 0.5ps);
-      drive_clock(pclk, 10ns, $urandom_range(9999) * 1ps + 0.5ps);
-      drive_clock(scan_clk, 10ns, $urandom_range(9999) * 1ps + 0.5ps);
+      run_clock(clk_sys, 0.909ns, $urandom_range(908) * 1ps + 0.5ps);
+      run_clock(clk_lp, 1.667ns, $urandom_range(1666) * 1ps + 0.5ps);
+      run_clock(nfi_clk, 1.25ns, $urandom_range(1249) * 1ps + 0.5ps);
+      run_clock(pclk, 10ns, $urandom_range(9999) * 1ps + 0.5ps);
+      run_clock(scan_clk, 10ns, $urandom_range(9999) * 1ps + 0.5ps);
     join_none
     fork
       begin

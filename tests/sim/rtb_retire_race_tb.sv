@@ -4,23 +4,12 @@ module rtb_retire_race_tb;
   timeunit 1ns;
   timeprecision 100fs;
 
-  localparam realtime RESET_LENGTH = 50ns;
+  `include "rtb_bench.svh"
+
   localparam realtime NFI_PERIOD = 1.25ns;
   localparam realtime AIM_MARGIN = 20ps;
   localparam realtime CASE_LIMIT = 200us;
-  localparam int PAGE_BEATS = 512;
-  localparam int GROUP_PAGES = 16;
   localparam int ERRORS_SHOWN = 3;
-
-  localparam logic [11:0] ADDR_CTRL = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_HMB_BASE_LO = 12'h010;
-  localparam logic [11:0] ADDR_HMB_BASE_HI = 12'h014;
-  localparam logic [11:0] ADDR_CNT_DELIVERED = 12'h044;
-  localparam logic [11:0] ADDR_GROUP_SEL = 12'h050;
-  localparam logic [11:0] ADDR_GROUP_STATUS = 12'h054;
-  localparam logic [31:0] STATUS_RUNNING = 32'h1;
-  localparam logic [31:0] STATUS_IDLE = 32'h4;
 
   // The nfi reset falls either just after the last data beat of the page was read
   // (LAST_BEAT) or while the page is part way out, its last beat already in the output
@@ -51,41 +40,6 @@ module rtb_retire_race_tb;
     '{1'b0, LAST_BEAT, 1,  9, 0.05ns, 0.50ns, 0.20ns},
     '{1'b0, PART_WAY,  5, 15, 1.00ns, 0.00ns, 2.50ns}
   };
-
-  // driven by the bench
-  logic clk_sys = 0, clk_lp = 0, nfi_clk = 0, pclk = 0, scan_clk = 0;
-  logic rst_core_n = 0, rst_nfi_n = 0, rst_apb_n = 0;
-  logic core_clk_sel = 1, scan_mode = 0, scan_en = 0;
-  logic [7:0] scan_in = '0;
-  logic wp_in_valid = 0, wp_in_sop = 0, wp_out_ready = 1;
-  logic [255:0] wp_in_data = '0;
-  logic [511:0] rr_in_data = '0;
-  logic [31:0] rr_in_side = '0;
-  logic axi_awready = 1, axi_wready = 1, axi_arready = 1;
-  logic axi_bvalid = 0, axi_rvalid = 0, axi_rlast = 0;
-  logic [3:0] axi_bid = 4'h0, axi_rid = 4'h1;
-  logic [1:0] axi_bresp = 2'b00, axi_rresp = 2'b00;
-  logic [255:0] axi_rdata = '0;
-  logic apb_psel = 0, apb_penable = 0, apb_pwrite = 0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [3:0] apb_pstrb = '0;
-
-  // driven by the block
-  logic core_clk_sel_ack, wp_in_ready, wp_out_valid, wp_out_sop, wp_out_error;
-  logic [7:0] scan_out;
-  logic [255:0] wp_out_data, axi_wdata;
-  logic [511:0] rr_out_data;
-  logic [31:0] rr_out_side, axi_wstrb, apb_prdata;
-  logic axi_aclk, axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready;
-  logic [3:0] axi_awid, axi_arid;
-  logic [39:0] axi_awaddr, axi_araddr;
-  logic [7:0] axi_awlen, axi_arlen;
-  logic [2:0] axi_awsize, axi_arsize;
-  logic [1:0] axi_awburst, axi_arburst;
-  logic apb_pready, apb_pslverr, apb_irq;
-
-  rtb dut (.*);
 
   int errors = 0;
   int case_errors = 0;

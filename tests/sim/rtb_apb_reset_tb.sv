@@ -59,27 +59,11 @@ module rtb_apb_reset_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] data, output logic error);
-    int waits = 0;
-
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= value;
-    @(posedge pclk);
-    apb_penable <= 1;
-
-    do begin
-      @(posedge pclk);
-      waits++;
-    end while (apb_pready !== 1'b1 && waits < 100);
+    logic ready;
+    apb_transfer(write, address, value, data, ready, error);
     ready_time = $realtime;
-    data = apb_prdata;
-    error = apb_pslverr;
-    if (apb_pready !== 1'b1)
+    if (ready !== 1'b1)
       fail($sformatf("no apb_pready for %h after 100 pclk cycles", address));
-    apb_psel <= 0;
-    apb_penable <= 0;
   endtask
 
   task automatic expect_read(string name, logic [11:0] address, logic [31:0] expected);

@@ -79,3 +79,27 @@
       #(period - period / 2);
     end
   endtask
+
+  // APB transfer
+  // Call it at a pclk edge, which starts the setup phase. It returns at the edge where
+  // apb_pready is seen, or after 100 access cycles without it.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] data, output logic ready, output logic error);
+    int waits = 0;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= value;
+    @(posedge pclk);
+    apb_penable <= 1;
+    do begin
+      @(posedge pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 100);
+    data = apb_prdata;
+    ready = apb_pready;
+    error = apb_pslverr;
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask

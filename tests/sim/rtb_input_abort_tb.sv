@@ -227,23 +227,12 @@ module rtb_input_abort_tb;
 
   // APB master
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
-    int waits = 0;
+    logic ready;
+    logic error;
     @(posedge pclk);
-    apb_psel <= 1;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= value;
-    @(posedge pclk);
-    apb_penable <= 1;
-    do begin
-      @(posedge pclk);
-      waits++;
-    end while (apb_pready !== 1'b1 && waits < 100);
-    data = apb_prdata;
-    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
-      fail($sformatf("APB access to %h ended with pready %b pslverr %b", address, apb_pready, apb_pslverr));
-    apb_psel <= 0;
-    apb_penable <= 0;
+    apb_transfer(write, address, value, data, ready, error);
+    if (ready !== 1'b1 || error !== 1'b0)
+      fail($sformatf("APB access to %h ended with pready %b pslverr %b", address, ready, error));
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] value);

@@ -295,19 +295,12 @@ module rtb_pointer_zero_tb;
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] data);
-    int waits = 0;
+    logic ready;
+    logic error;
     @(posedge pclk);
-    {apb_psel, apb_pwrite, apb_paddr, apb_pwdata} <= {1'b1, write, address, value};
-    @(posedge pclk);
-    apb_penable <= 1;
-    do
-      @(posedge pclk);
-    while (apb_pready !== 1'b1 && ++waits < 100);
-    data = apb_prdata;
-    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
-      fail($sformatf("register %h %s: pready %b, pslverr %b", address, write ? "write" : "read", apb_pready,
-                     apb_pslverr));
-    {apb_psel, apb_penable} <= 2'b00;
+    apb_transfer(write, address, value, data, ready, error);
+    if (ready !== 1'b1 || error !== 1'b0)
+      fail($sformatf("register %h %s: pready %b, pslverr %b", address, write ? "write" : "read", ready, error));
   endtask
 
   task automatic write_register(register_t register, logic [31:0] value);

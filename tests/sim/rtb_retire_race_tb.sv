@@ -289,26 +289,13 @@ module rtb_retire_race_tb;
 
   // APB master
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
-    int waits = 0;
+    logic ready;
+    logic error;
     @(posedge pclk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= value;
-    apb_pstrb <= 4'hf;
-    @(posedge pclk);
-    apb_penable <= 1;
-    do begin
-      @(posedge pclk);
-      waits++;
-    end while (apb_pready !== 1'b1 && waits < 100);
-    data = apb_prdata;
-    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+    apb_transfer(write, address, value, data, ready, error);
+    if (ready !== 1'b1 || error !== 1'b0)
       fail($sformatf("APB %s of %h ended with pready %b pslverr %b", write ? "write" : "read", address,
-           apb_pready, apb_pslverr));
-    apb_psel <= 0;
-    apb_penable <= 0;
+           ready, error));
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] value);

@@ -235,62 +235,7 @@ module rtb_pointer_zero_tb;
     end
   end
 
-  // HMB behind the AXI port, cleared by a core reset
-  typedef struct {
-    logic [39:0] next_address;
-    int          beats_left;
-  } axi_burst_t;
-
-  logic [255:0] host_memory [logic [39:0]];
-  axi_burst_t writes_open [$];
-  axi_burst_t reads_open [$];
-  logic [256:0] write_words [$];
-  int responses_owed = 0;
-
-  always @(posedge axi_aclk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      host_memory.delete();
-      writes_open.delete();
-      reads_open.delete();
-      write_words.delete();
-      responses_owed = 0;
-      axi_bvalid <= 0;
-      axi_rvalid <= 0;
-    end else begin
-      // store write data once its burst address is known
-      if (axi_awvalid === 1'b1)
-        writes_open.push_back('{axi_awaddr, 0});
-      if (axi_wvalid === 1'b1)
-        write_words.push_back({axi_wlast, axi_wdata});
-      while (writes_open.size() > 0 && write_words.size() > 0) begin
-        host_memory[writes_open[0].next_address] = write_words[0][255:0];
-        writes_open[0].next_address += 32;
-        if (write_words.pop_front() >> 256) begin
-          void'(writes_open.pop_front());
-          responses_owed++;
-        end
-      end
-      if (axi_bvalid && axi_bready === 1'b1)
-        responses_owed--;
-      axi_bvalid <= responses_owed > 0;
-
-      // return read data in order
-      if (axi_arvalid === 1'b1)
-        reads_open.push_back('{axi_araddr, axi_arlen + 1});
-      if (axi_rvalid && axi_rready === 1'b1) begin
-        reads_open[0].next_address += 32;
-        if (--reads_open[0].beats_left == 0)
-          void'(reads_open.pop_front());
-      end
-      axi_rvalid <= reads_open.size() > 0;
-      if (reads_open.size() > 0) begin
-        if (!host_memory.exists(reads_open[0].next_address))
-          fail($sformatf("HMB read of %h, which was not written", reads_open[0].next_address));
-        axi_rdata <= host_memory.exists(reads_open[0].next_address) ? host_memory[reads_open[0].next_address] : 'x;
-        axi_rlast <= reads_open[0].beats_left == 1;
-      end
-    end
-  end
+  `include "rtb_bench_hmb.svh"
 
   // APB master
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,

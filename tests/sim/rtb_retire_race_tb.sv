@@ -216,76 +216,7 @@ module rtb_retire_race_tb;
     wp_out_ready = !holding();
   end
 
-  // HMB behind the AXI port, cleared by a core reset
-  logic [255:0] hmb [logic [39:0]];
-  logic [39:0] write_starts [$];
-  logic [255:0] write_data [$];
-  bit write_last [$];
-  int write_beat = 0;
-  int responses_due = 0;
-  logic [39:0] read_starts [$];
-  int read_lengths [$];
-  int read_beat = 0;
-
-  always @(posedge axi_aclk or negedge rst_core_n) begin
-    logic [39:0] address;
-
-    if (!rst_core_n) begin
-      hmb.delete();
-      write_starts.delete();
-      write_data.delete();
-      write_last.delete();
-      read_starts.delete();
-      read_lengths.delete();
-      write_beat = 0;
-      responses_due = 0;
-      read_beat = 0;
-      axi_bvalid <= 0;
-      axi_rvalid <= 0;
-      axi_rlast <= 0;
-    end else begin
-      // store write bursts
-      if (axi_awvalid === 1'b1)
-        write_starts.push_back(axi_awaddr);
-      if (axi_wvalid === 1'b1) begin
-        write_data.push_back(axi_wdata);
-        write_last.push_back(axi_wlast);
-      end
-      while (write_starts.size() > 0 && write_data.size() > 0) begin
-        hmb[write_starts[0] + 32 * write_beat] = write_data.pop_front();
-        write_beat++;
-        if (write_last.pop_front()) begin
-          void'(write_starts.pop_front());
-          write_beat = 0;
-          responses_due++;
-        end
-      end
-
-      // answer each burst in order
-      if (axi_bvalid && axi_bready === 1'b1)
-        responses_due--;
-      axi_bvalid <= responses_due > 0;
-
-      // return read bursts
-      if (axi_arvalid === 1'b1) begin
-        read_starts.push_back(axi_araddr);
-        read_lengths.push_back(axi_arlen + 1);
-      end
-      if (axi_rvalid && axi_rready === 1'b1 && ++read_beat == read_lengths[0]) begin
-        void'(read_starts.pop_front());
-        void'(read_lengths.pop_front());
-        read_beat = 0;
-      end
-      axi_rvalid <= read_starts.size() > 0;
-      if (read_starts.size() > 0) begin
-        address = read_starts[0] + 32 * read_beat;
-        if (!hmb.exists(address))
-          fail($sformatf("HMB read of %h, which was not written", address));
-        axi_rdata <= hmb.exists(address) ? hmb[address] : 'x;
-        axi_rlast <= read_beat == read_lengths[0] - 1;
-      end
-    end
-  end
+  `include "rtb_bench_hmb.svh"
 
   // APB master
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);

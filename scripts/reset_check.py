@@ -92,7 +92,7 @@ def check_includes(bench_file):
             raise CheckError(f"missing file {path}")
 
 
-def read_log(lines, run):
+def scan_log(lines, summary_pattern, line_patterns):
     summary = None
     verdict = None
     failures = []
@@ -103,22 +103,41 @@ def read_log(lines, run):
             if re.match(r"\s*(ERROR|FATAL|Error|Fatal)\b", line):
                 problems.append(f"simulator: {line.strip()}")
             continue
-        match = SUMMARY.match(text)
+        match = summary_pattern.match(text)
         if match:
             summary = match
             continue
-        if not any(pattern.match(text) for pattern in BENCH_LINES):
+        if not any(pattern.match(text) for pattern in line_patterns):
             problems.append(f"unparsed line: {text}")
             continue
         if text in ("PASS", "FAIL"):
             verdict = text
         elif text.startswith("error at"):
             failures.append(text)
+    return summary, verdict, failures, problems
+
+
+def read_log(lines, run):
+    summary, verdict, failures, problems = scan_log(lines, SUMMARY, BENCH_LINES)
     if summary is not None:
         expected = (run["reset"], run["mode"], run["start"], str(run["seed"]))
         if summary.group(1, 2, 3, 4) != expected:
             problems.append(f"summary is of run {' '.join(summary.group(1, 2, 3, 4))}")
     return summary, verdict, failures, problems
+
+
+def run_logged(command, log_path, timeout):
+    started = time.monotonic()
+    status = None
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    seconds = time.monotonic() - started
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    return status, seconds, lines
 
 
 def simulate_run(simulate, gates, file_list, run, out, timeout):
@@ -133,16 +152,7 @@ def simulate_run(simulate, gates, file_list, run, out, timeout):
         command += [f"--two-state=random:{run['seed']}", "--two-state-module", "rtb"]
     say(f"reset {run['reset']}, mode {run['mode']}, start {run['start']}, seed {run['seed']}: running, log in {log_path}")
 
-    started = time.monotonic()
-    status = None
-    with open(log_path, "w") as log:
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
-        except subprocess.TimeoutExpired:
-            status = None
-    seconds = time.monotonic() - started
-    with open(log_path) as log:
-        lines = log.read().splitlines()
+    status, seconds, lines = run_logged(command, log_path, timeout)
 
     # judge the run from its exit, its summary and every line the bench wrote
     summary, verdict, failures, problems = read_log(lines, run)
@@ -193,37 +203,10 @@ def directed_run(simulate, root, rtl_files, bench, out, timeout):
     command = list(simulate) + [bench["top"], file_list] + list(bench.get("args", []))
     say(f"directed {name}: running, log in {log_path}")
 
-    started = time.monotonic()
-    status = None
-    with open(log_path, "w") as log:
-        try:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
-        except subprocess.TimeoutExpired:
-            status = None
-    seconds = time.monotonic() - started
-    with open(log_path) as log:
-        lines = log.read().splitlines()
+    status, seconds, lines = run_logged(command, log_path, timeout)
 
     # judge the run from its exit, its summary and every line the bench wrote
-    summary = None
-    verdict = None
-    failures = []
-    problems = []
-    for line in lines:
-        text = bench_text(line)
-        if text is None:
-            if re.match(r"\s*(ERROR|FATAL|Error|Fatal)\b", line):
-                problems.append(f"simulator: {line.strip()}")
-            continue
-        match = DIRECTED_SUMMARY.match(text)
-        if match:
-            summary = match
-        elif not any(pattern.match(text) for pattern in DIRECTED_LINES):
-            problems.append(f"unparsed line: {text}")
-        elif text in ("PASS", "FAIL"):
-            verdict = text
-        elif text.startswith("error at"):
-            failures.append(text)
+    summary, verdict, failures, problems = scan_log(lines, DIRECTED_SUMMARY, DIRECTED_LINES)
     if status is None:
         problems.append(f"no end after {timeout} s")
     elif status != 0:

@@ -202,3 +202,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - not run
      - not run
      - not run
+   * - `r24 <r24_reset_repairs.rst>`_
+     - repairs at the resets: a flushed page header reported, retiring and pointer zeroing no longer raced against the reset views, register answers across a core reset, the views of another domain's reset; four directed benches fail on the 1.2 RTL and pass on the mended one
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run

@@ -210,3 +210,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - not run
      - not run
      - not run
+   * - `r25 <r25_layout_1_3.rst>`_
+     - the layout of 1.3: the reset repairs in the outline and with the pins of 1.1; whole sign-off with --record, SIGNOFF PASS; own checks passed
+     - +31.4 ps (sign-off)
+     - 0
+     - +2.7 ps (sign-off, every mode)
+     - 2 and 1 tracks (open)
+     - 0
+     - 151.8 um2 of spare cells, 67.7% after routing

@@ -1,21 +1,21 @@
 name,figure,value
 rtb,bench_fill_words_per_cycle,2.903
 rtb,bench_spill_words_per_cycle,2.903
-rtb,bench_window_end_ns,380697
-rtb,bench_window_start_ns,360676
-rtb,cell_area_um2,16229.7
+rtb,bench_window_end_ns,380777
+rtb,bench_window_start_ns,360756
+rtb,cell_area_um2,16465
 rtb,core_area_um2,37735.8
 rtb,die_area_um2,39537.9
-rtb,excepted_endpoints,18132
+rtb,excepted_endpoints,18268
 rtb,exceptions,45
-rtb,hold_slack_ns,0.006039
+rtb,hold_slack_ns,0.002688
 rtb,max_delays_ns,8.825
 rtb,period_ns,0.90909
-rtb,power_mw,143.356
-rtb,setup_slack_ns,0.023959
-rtb,synth_cells,72172
-rtb,timed_endpoints,178203
-rtb,wire_length_um,1.15825e+06
+rtb,power_mw,143.829
+rtb,setup_slack_ns,0.031424
+rtb,synth_cells,72885
+rtb,timed_endpoints,179064
+rtb,wire_length_um,1.13248e+06
 rtb_eco,bench_fill_words_per_cycle,2.903
 rtb_eco,bench_spill_words_per_cycle,2.903
 rtb_eco,bench_window_end_ns,380697

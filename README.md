@@ -10,18 +10,100 @@ It holds 768 pages, three wordline slots for each of 16 dies (section Wordline s
 Because the design is one level, its timing is flat: the sign-off timing of `rtb` is the
 timing of the whole block.
 
-![Routed layout of 1.2: FIFO columns on the west, staging rows north and south, cells coloured by unit, spare cell groups marked](doc/layout.png)
+![Routed layout of 1.3: FIFO columns on the west, staging rows north and south, cells coloured by unit, spare cell groups marked](doc/layout.png)
 
 The picture is drawn from the routed DEF by `make picture` (scripts/layout_picture.py), with the
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The main line holds release 1.2 (section Release 1.2): the function of release 1.1 with clock
-gates on the register banks and the SRAM clocks, power recovery in the flow, and spare cells
-for metal-only ECOs, in the outline and with the pins of 1.1. Release 1.1 is commit d8311ca
-(section Release 1.1), release 1.0 with ECO 1, which makes the block deliver every held page of
-a released group after STOP and enter IDLE by itself. `make release-1.1` builds it again from
-that commit (run r19). Release 1.0 is commit 8874959 (section Release 1.0).
+The main line holds release 1.3 (section Release 1.3): the design of release 1.2 with four
+repairs at the resets, laid out again in the outline and with the pins of 1.1. Release 1.2
+(section Release 1.2) added clock gates on the register banks and the SRAM clocks, power
+recovery in the flow, and spare cells for metal-only ECOs. Its layout passed sign-off (run r22),
+and it was not declared a release. Release 1.1 is commit d8311ca (section Release 1.1), release
+1.0 with ECO 1, which makes the block deliver every held page of a released group after STOP
+and enter IDLE by itself. `make release-1.1` builds it again from that commit (run r19), and
+the ECO stage (`flow/eco.tcl`) ran ECO 1 in that commit's tree. The layout of 1.3 needs no
+ECO, so the stage stays outside the build and continuous integration. Release 1.0 is commit 8874959
+(section Release 1.0).
+
+## Release 1.3
+
+Release 1.3 is the next layout of `rtb`, with four repairs at the resets in the RTL of 1.2. It
+keeps the ports, pin shapes, pin order, outline and modes of 1.1, as 1.2 did, and its sign-off
+compares it with the layout of 1.1 in the same way. The repairs are these (interface document,
+section Resets; run r24):
+
+* A page header that an nfi reset flushes from the input FIFO or the ingress registers is
+  reported as INPUT_ABORT while the block is RUNNING, so no page handed over at `wp_in` is lost
+  without a report. The nfi domain counts the page headers that pass `wp_in` and ingress counts
+  those it takes, and the two counts are compared six core cycles into the reset.
+* After an nfi reset, the page at `wp_out` is retired from the output FIFO's taken pointer
+  during a six-cycle window, and every FIFO pointer that the other side reads is zeroed only once
+  that side holds its view of it in reset. Retiring and fetching no longer depend on which of two
+  synchronizers delivers first.
+* A core register access that a core reset cuts ends with PSLVERR and read data 0, or with the
+  answer from before the reset if the pclk domain took the acknowledge first, never with an
+  answer that the reset cleared. Every core register access takes one more pclk cycle.
+* The views of another domain's reset keep sampling through their own domain's reset. Core
+  registers are answered right after an APB reset, `wp_in_ready` rises two nfi_clk cycles sooner
+  after an nfi reset, and a core reset alone no longer starts an nfi discard.
+
+The documents also give what the design does where they had been silent or wrong, with the
+throughput that the bench measures (run r23). `make reset-check` runs a directed bench for each
+repair beside the reset runs.
+
+The RTL is frozen at commit 85933ae (section RTL freeze). `make gds THREADS=8` builds the
+layout, and `make release-1.1` builds the layout of 1.1 that the frozen check compares with.
+The layout and its sign-off are in run r25.
+
+### Status of 1.3
+
+`signoff run signoff/rtb.toml --record -j 10` on the layout of 1.3 (RTL and flow of commit
+85933ae; run r25) gave SIGNOFF PASS rtb: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record. It ran from 15:42 to 17:26 UTC on 2026-12-25 and wrote `runs/signoff.csv`. The
+project's own checks of the same layout (`scripts/check_all.sh` with the function checks left
+to the sign-off run) passed: 16 passed, 0 failed, with the starting utilization open as listed.
+
+| Target | Limit | Measured (run r25) | Source |
+|---|---|---|---|
+| Standard-cell power on the workload at TT | at most 50.9 mW | 46.11 mW (clock network 10.00, sequential 15.93, combinational 20.18), against 45.64 mW for 1.2 | sign-off `power`, `make power-report` |
+| Total power on the workload at TT | reported | 143.8 mW, of which 97.7 mW for the SRAMs; the SRAM part is an estimate | sign-off `power` |
+| Outline, pins, pin order, ports | those of 1.1 | 0 changes in each | sign-off `frozen` |
+| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 67.7% utilization after routing | sign-off `goals`, `placement` |
+| Starting utilization with the spare cells | 62% to the nearest point | 61.5% (open) | `make check-utilization` |
+| Spare cells | every cell within 25 um of a group, about 1% of the cell area | 89 groups, farthest cell 20.2 um, 151.8 um2 (1.00%) | `make check-floorplan` |
+| Cells at synthesis | about 80,000 | 72,638 | sign-off `size` |
+| Setup slack, SS | 0 or better | +31.4 ps full, +125.3 ps low, +368.4 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +2.7 ps in every mode (+27.3 ps at SS) | sign-off `slack` |
+| Skew, insertion delay | at most 60 ps, 380 ps | core_clk 45.5 ps and 317.3 ps at SS in mode full (mux chain 81.3 of 85 ps); nfi_clk 17.7 ps and 297.9 ps | `make check-clocks STAGE=final` |
+| Port register skew | sign-off bars | core_clk 14.5 ps of 45.5, nfi_clk 10.6 ps of 62.5 at SS | sign-off `clocks` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
+| Router DRC, opens | none | 0 violations, 0 of 99,227 signal nets open | sign-off `routing` |
+| Global route overflow | none | 2 and 1 tracks over the derated capacity, each edge with free tracks (open) | `scripts/check_route.py` |
+| DRC and LVS of the GDS | clean | pass, pass | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 1.49% on VDD (10.4 mV), 1.32% on VSS (9.3 mV) | sign-off `ir` |
+| Throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | sign-off `goals` |
+| Coverage | 90% of lines and branches | 99.77% and 99.61% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 93.3% and 80.0% | sign-off `mutants` |
+| Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
+| Crossings | every crossing synchronized or listed with a reason | pass, 19 of 19, the header count and its index among them | sign-off `crossings` |
+| Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 9 s and 79 s | sign-off, `make equiv` |
+| Reset at minimum length and the reset repairs | every run passes | 20 of 20 on the RTL (16 reset runs and 4 directed benches), 8 of 8 on the routed netlist from an unknown start | `make reset-check`, `reset-check-netlist` |
+| Scan | every chain shifts | 8 chains, 24,187 flops; 178 spare flops in no chain | `make scan-flush` |
+
+What is open (`signoff/pending`):
+
+* The starting utilization with the spare cells is 61.5% in the outline of 1.1, against 62%.
+  The clock gates of 1.2 took out about 410 um2 of hold muxes, and 62% would take cells that
+  the function does not have.
+* The global routes end 2 and 1 tracks over the derated capacity of M2, on gcell edges with free
+  tracks at the pin edge of the fourth staging column, and detailed routing leaves no violation.
+* Two surviving mutants with no bench run that catches them: `group_bare[17]` inverted in the
+  scheduler (from 1.2), and the input FIFO's taken pointer zeroed one edge early in scan_mode.
+
+Release 1.3 is not declared. Its release runs (`make signoff` from a clean checkout, then
+`signoff run signoff/rtb.toml --release`) have not been run.
 
 ## Release 1.2
 
@@ -236,7 +318,13 @@ Known weaknesses.
 
 ## RTL freeze
 
-The RTL of 1.2 is frozen at commit 20645b1, before the layout of run r22. A later RTL change
+The RTL of 1.3 is frozen at commit 85933ae, before the layout of run r25. Each of its changes
+names a failing directed bench of the reset check as its reason (run r24). At this freeze,
+synthesis gives 72,903 cells (72,638 counted by the sign-off) and 21,104 um2 with the SRAMs,
+and 24,187 flops are in the scan chains. The starting utilization with the spare cells is 61.5%
+(`make check-utilization`).
+
+The RTL of 1.2 was frozen at commit 20645b1, before the layout of run r22. A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit. Each RTL change
 of 1.2 names its reason: the power analysis of run r18 for the clock gates, and the sign-off's
 RTL reader for the last one (its commit). At this freeze, synthesis gives 72,190 cells with
@@ -301,7 +389,8 @@ SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 | `make views-check` | reads every view back: the netlist with each SPEF timed flat, and the LEF with each model in a wrapper, in each mode at SS and FF |
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
 | `make check-floorplan`, `make check-utilization`, `make check-slvt` | floorplan, scan and spare cell checks, the starting utilization with the spare cells, and the SLVT share |
-| `make xcheck`, `make reset-check`, `make scan-flush`, `make equiv` | four-state reset check, each reset at its minimum length with an access right after it, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
+| `make xcheck`, `make reset-check`, `make scan-flush`, `make equiv` | four-state reset check, each reset at its minimum length with an access right after it and the directed reset benches, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
+| `make reset-directed DIRECTED="NAME ..."` | the directed reset benches alone (`input_abort`, `retire_race`, `apb_reset`, `pointer_zero`), all of them if none is named |
 | `make reset-check-netlist RESET_NETLIST=FILE` | the reset runs on a netlist (`RESET_STARTS=x` for the quick runs) |
 | `make power-activity POWER_SIGNOFF=DIR`, `make power-report POWER_SIGNOFF=DIR` | register and SRAM port activity on the workload, and the power of a sign-off run by class, unit and macro, with its standard-cell part |
 | `make eco ECO_BASE=DIR ECO_CHANGE=FILE` | a functional ECO on a routed database: the change file edits the netlist, and `flow/eco.tcl` routes, repairs and fills it in `build/rtb_eco/` |
@@ -328,13 +417,15 @@ project check reads the row of the surviving mutant.
 
 ## Known weaknesses
 
-* Five mutants survive in the release sign-off of 1.2 (run r22). In a decompression lane, an
-  entry's clock gate with its clock inverted writes the entry half a cycle early with the same
-  data, which no read in that cycle can see. In the scheduler, two mutants (`pushed_last`,
-  `finished_last`) move the moment a waiting header is judged by one core cycle, and the
-  interface fixes no latency at that point, and `group_bare[17]` inverted changes only whether a
-  dropped spill empties group 17, which no bench run drops. In staging, a lost reset term on
-  `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low.
+* Six mutants survive in the sign-off of 1.3 (run r25), five of them those of 1.2. In a
+  decompression lane, an entry's clock gate with its clock inverted writes the entry half a cycle
+  early with the same data, which no read in that cycle can see. In the scheduler, two mutants
+  (`pushed_last`, `finished_last`) move the moment a waiting header is judged by one core cycle,
+  and the interface fixes no latency at that point, and `group_bare[17]` inverted changes only
+  whether a dropped spill empties group 17, which no bench run drops. In staging, a lost reset
+  term on `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low. The new one
+  zeroes the input FIFO's taken pointer one edge early in scan_mode, which no simulation without
+  wire delay can see (`signoff/pending`).
 * Two crossings are listed with a reason and not verified by the crossings check: the immediate
   assertion of each synchronized reset into the synchronous resets of its domain, and the clock
   mux's select gated by the other leg's enable. The bench runs `reset_min` and `mode_switch`
@@ -347,16 +438,16 @@ project check reads the row of the surviving mutant.
   were ready at least 1 us before the choice, and foggy n+3 must start its first write within
   600 core cycles of fine n's last beat, a bound that the specification does not state. The
   workload run takes only dies 0 to 5 to foggy 2 and fine 0.
-* Margins are thin in places: on 1.2 hold at FF is +6.0 ps and setup in mode full at SS +24.0 ps
-  (run r22). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
+* Margins are thin in places: on 1.3 hold at FF is +2.7 ps and setup in mode full at SS +31.4 ps
+  (run r25). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
   the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
   staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
 * A release that arrives after its group has been freed counts as the release of the next
   wordline in that slot (review row C8). This is unchanged from 1.0. The integration notes tell
   the sequencer to resend releases after an nfi reset only for groups still held, and no bench
   run sends a release to a freed group.
-* The bench runs take 100 s together in the sign-off's build, against the 40 s it asks for,
-  because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
+* The bench runs take 109 s together in the sign-off's build of 1.3 (run r25), against the 40 s
+  it asks for, because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
@@ -366,13 +457,13 @@ project check reads the row of the surviving mutant.
   the pace, beside the layout (about 1,070 s) and the routed checks. That leaves little room: a
   slower machine or a larger bench would pass 30 minutes.
 * The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
-  for the 1.2 database exists yet, so continuous integration no longer runs the stage, and its
+  for the 1.2 or 1.3 database exists, so continuous integration does not run the stage, and its
   next run will be the first on a layout with clock gates and spare cells. Run r15 exercised its
   repair rounds on ECO 1. The stage cannot size or split base cells.
 * `flow/route.tcl` times estimated wires in its `route_wns.txt`, since its extraction never
-  reaches the timer. On the release layout it read +8.0 ps of hold at FF, and the sign-off's
-  extracted timing gave the figure in the targets table of 1.2. A trial layout passed the flow
-  with +5.1 ps and missed hold by 0.35 ps in the sign-off (run r22).
+  reaches the timer. On the layout of 1.3 it read +5.0 ps of hold at FF, where the sign-off's
+  extracted timing gave +2.7 ps (run r25). A trial layout of 1.2 passed the flow with +5.1 ps and
+  missed hold by 0.35 ps in the sign-off (run r22).
 * Power recovery (`repair_timing -recover_power` after the tree and on the global routes) gained
   nothing measurable on the workload at TT, 45.74 mW with it against 45.67 mW without it on
   the same placement (run r21). It does not run after detailed routing.
@@ -388,10 +479,23 @@ project check reads the row of the surviving mutant.
   model passes an edge on an unknown enable.
 * The reset runs from a random start take about 11 minutes each on a netlist, so continuous
   integration runs the routed netlist from an unknown start only, and the random-start netlist
-  runs were not run for 1.2.
+  runs were not run for 1.2 or 1.3. The directed reset benches reach into the RTL by
+  hierarchical name, so they run on the RTL only.
+* The directed reset benches add wire delay by forcing a synchronizer's input to a delayed copy
+  of its driver, so a pointer is always seen whole and never with only some bits new. Some of
+  their checks were never seen to fail (run r24).
+* The six-cycle window after an nfi reset holds while the core sees the reset at most about
+  3.6 ns (mode full) or 7.1 ns (mode low) before the output FIFO's read side stops. Both are
+  branches of the nfi domain's reset, each bounded by 5 ns from the port. The branch inside the
+  nfi domain also carries the release of the reset, which its timing holds to one nfi_clk period,
+  so the difference is bounded by reasoning, but no check measures it.
+* One INPUT_ABORT reports every page header that an nfi reset flushes, and FIRST_ERROR names the
+  earliest page lost only if IRQ_STATUS was clear before the reset. A header that cut a page in
+  its first 64 beats can leave two page headers in the input FIFO, and the first is not named
+  (interface document, section Resets).
 * No spare cell has been used by an ECO yet. Linking a spare flop into a scan chain by metal
-  alone (review item P3) is left to the first metal-only ECO on 1.2.
-* The clock mux chain is 83.9 ps at SS in mode full on the routed layout of 1.2, against its
+  alone (review item P3) is left to the first metal-only ECO.
+* The clock mux chain is 81.3 ps at SS in mode full on the routed layout of 1.3, against its
   85 ps limit (`make check-clocks STAGE=final`), so one more cell in that chain would break it.
 * OpenROAD's timing passes no rising edge of scan_clk through the leg gates of the core clock
   mux, whose test enables scan_mode holds at 1 in mode shift, and so leaves every core_clk

@@ -90,6 +90,10 @@ rather than the third, which no simulation without wire delay can tell apart. It
 ``signoff/pending``. The new logic is exercised by the directed reset benches, which the
 sign-off's mutant runs do not include.
 
+Continuous integration (``.ci/run`` with an empty environment apart from ``PATH``) ran alone on
+the machine in a clean clone of commit 7b4bdcb and passed in 28.2 minutes (1,692 s): 16 passed,
+0 failed, the utilization open. Its layout step built the same routed DEF byte for byte.
+
 Not checked
 -----------
 

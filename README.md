@@ -102,8 +102,11 @@ What is open (`signoff/pending`):
 * Two surviving mutants with no bench run that catches them: `group_bare[17]` inverted in the
   scheduler (from 1.2), and the input FIFO's taken pointer zeroed one edge early in scan_mode.
 
-Release 1.3 is not declared. Its release runs (`make signoff` from a clean checkout, then
-`signoff run signoff/rtb.toml --release`) have not been run.
+Continuous integration alone on the machine, in a clean clone of commit 7b4bdcb with an empty
+environment apart from `PATH`, took 28.2 minutes: 16 passed, 0 failed, the utilization open.
+Its layout step built the same routed DEF byte for byte (run r25). Release 1.3 is not declared.
+Its release runs (`make signoff` from a clean checkout, then `signoff run signoff/rtb.toml
+--release`) have not been run.
 
 ## Release 1.2
 
@@ -451,10 +454,10 @@ project check reads the row of the surviving mutant.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
-* The project checks of `make check`, which CI runs, took 27.5 minutes (1,651 s, 16 passed, 0
-  failed, the utilization open) in a clean clone of commit b272d8e on a machine running nothing
-  else, against the 30-minute aim (run r22). The function checks with the mutants (1,576 s) set
-  the pace, beside the layout (about 1,070 s) and the routed checks. That leaves little room: a
+* The project checks of `make check`, which CI runs, took 28.2 minutes (1,692 s, 16 passed, 0
+  failed, the utilization open) in a clean clone of commit 7b4bdcb on a machine running nothing
+  else, against the 30-minute aim (run r25). The function checks with the mutants (1,446 s) set
+  the pace, beside the layout (1,091 s) and the routed checks. That leaves little room: a
   slower machine or a larger bench would pass 30 minutes.
 * The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
   for the 1.2 or 1.3 database exists, so continuous integration does not run the stage, and its

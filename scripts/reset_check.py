@@ -126,6 +126,16 @@ def read_log(lines, run):
     return summary, verdict, failures, problems
 
 
+def tell(passed, failures, problems, lines):
+    for line in failures[:8]:
+        say(f"  {line}")
+    for line in problems[:8]:
+        say(f"  {line}")
+    if not passed and not failures:
+        for line in lines[-10:]:
+            say(f"| {line}")
+
+
 def run_logged(command, log_path, timeout):
     started = time.monotonic()
     status = None
@@ -180,13 +190,7 @@ def simulate_run(simulate, gates, file_list, run, out, timeout):
     passed = not problems
     say(f"{'pass' if passed else 'FAIL'}  reset {run['reset']:4s} mode {run['mode']:4s} start {run['start']:6s} "
         f"seed {run['seed']}: {text}, {seconds:.1f} s")
-    for line in failures[:8]:
-        say(f"  {line}")
-    for line in problems[:8]:
-        say(f"  {line}")
-    if not passed and not failures:
-        for line in lines[-10:]:
-            say(f"| {line}")
+    tell(passed, failures, problems, lines)
     return passed
 
 
@@ -225,13 +229,7 @@ def directed_run(simulate, root, rtl_files, bench, out, timeout):
     passed = not problems
     text = f"{summary.group(2)} cases, {summary.group(3)} errors" if summary else "no summary"
     say(f"{'pass' if passed else 'FAIL'}  directed {name}: {text}, {seconds:.1f} s")
-    for line in failures[:8]:
-        say(f"  {line}")
-    for line in problems[:8]:
-        say(f"  {line}")
-    if not passed and not failures:
-        for line in lines[-10:]:
-            say(f"| {line}")
+    tell(passed, failures, problems, lines)
     return passed
 
 

@@ -4,7 +4,7 @@ Ponderosa-RTB is the foggy-fine retention buffer of a DRAM-less QLC SSD controll
 each foggy page from the write-path sequencer, compresses it losslessly in 4 KB chunks with
 four dictionary lanes, spills it to the host memory buffer over a 256-bit AXI4 master, and
 prefetches it back, earliest deadline first, before each die's fine program. It is one flat
-level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 72,190 cells
+level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 72,903 cells
 after synthesis and 18 SRAMs, and three modes (full, low, shift) on one netlist and layout.
 It holds 768 pages, three wordline slots for each of 16 dies (section Wordline slots below).
 Because the design is one level, its timing is flat: the sign-off timing of `rtb` is the

@@ -94,9 +94,21 @@ Continuous integration (``.ci/run`` with an empty environment apart from ``PATH`
 the machine in a clean clone of commit 7b4bdcb and passed in 28.2 minutes (1,692 s): 16 passed,
 0 failed, the utilization open. Its layout step built the same routed DEF byte for byte.
 
+Release run
+-----------
+
+``signoff run signoff/rtb.toml --release -j 12 --out build/signoff/rtb13-release`` ran alone on
+the same layout from 18:01 to 19:30 UTC and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3652 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rtb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
 Hold at FF is +2.7 ps, against +6.0 ps on 1.2, so the flow's estimate (+5.0 ps) was 2.3 ps
 better than the sign-off's extracted timing. The reset runs from a random start were not run on
-the netlists, and the release runs of 1.3 were not run.
+the netlists. ``make signoff`` was not run as one command from a clean checkout.

@@ -58,6 +58,7 @@ DIRECTED = [
     {"name": "retire_race", "bench": "tests/sim/rtb_retire_race_tb.sv", "top": "rtb_retire_race_tb", "args": []},
     {"name": "apb_reset", "bench": "tests/sim/rtb_apb_reset_tb.sv", "top": "rtb_apb_reset_tb", "args": []},
     {"name": "pointer_zero", "bench": "tests/sim/rtb_pointer_zero_tb.sv", "top": "rtb_pointer_zero_tb", "args": []},
+    {"name": "flushed_headers", "bench": "tests/sim/rtb_flushed_headers_tb.sv", "top": "rtb_flushed_headers_tb", "args": []},
 ]
 INCLUDE = re.compile(r'^\s*`include\s+"([^"]+)"', re.MULTILINE)
 DIRECTED_SUMMARY = re.compile(r"(\w+): (\d+) cases, (\d+) errors$")

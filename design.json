@@ -11,6 +11,7 @@
     "rtl/rtb_sram_sp.sv",
     "rtl/rtb_sram_2clk.sv",
     "rtl/rtb_async_fifo.sv",
+    "rtl/rtb_header_ring.sv",
     "rtl/rtb_passthrough.sv",
     "rtl/rtb_apb_regs.sv",
     "rtl/rtb_core_regs.sv",

@@ -79,8 +79,8 @@ reason = "FIFO header flags, read only at entries that the synchronized write po
 
 [[crossing]]
 scheme = "qualified"
-from = ["last_header_page"]
-reason = "index of the last page header accepted at wp_in, which changes only with the Gray header count and not while the nfi domain is in reset; ingress loads it on core_clk only when the synchronized count, six core cycles into an nfi reset, shows a header that it never took"
+from = ["u_header_ring.slot_page"]
+reason = "indices of the page headers accepted at wp_in, each slot written only with the Gray header count and none while the nfi domain is in reset; ingress loads the slot after the last header it took on core_clk only when the synchronized count, six core cycles into an nfi reset, shows a header that it never took"
 
 [[crossing]]
 scheme = "qualified"

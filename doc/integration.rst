@@ -354,7 +354,7 @@ nfi reset  Discard the part of a page read at ``wp_out``, because every page not
            INPUT_ABORT is set, send again the page that FIRST_ERROR names and every page
            whose header you sent after it, in the same order. FIRST_ERROR names the
            earliest page that the reset lost, provided that IRQ_STATUS was clear before
-           the reset (reset check ``input_abort``).
+           the reset (reset checks ``input_abort`` and ``flushed_headers``).
 Core reset Send again every page not yet read at ``wp_out``, with its release, once the
            block runs.
 ========== ================================================================================

@@ -432,16 +432,14 @@ from its header once the reset has ended, starting at the first unread page of
 the group that was chosen first. Pages already read are not repeated. The run
 state, the registers and the pages held otherwise stay as they were.
 
-A page header that has passed ``wp_in`` but is still in the input FIFO is
-flushed with it. One more INPUT_ABORT event, with the index of the last page
-header that passed ``wp_in``, reports it after any cut page. Release beats,
-slot-3 headers and page headers that wait while the block is not RUNNING (after
-STOP) are flushed without a report, so send such a header again after START. So
-when INPUT_ABORT is the first error, FIRST_ERROR names the earliest page that
-the reset lost, and every page header sent after that page was lost too. The one
-exception needs a header that cut a page short within its first 64 beats,
-because only then can the input FIFO hold two page headers, and the first of
-them is not named.
+Page headers that have passed ``wp_in`` but are still in the input FIFO are
+flushed with it. One more INPUT_ABORT event reports them after any cut page,
+with the index of the first of them, which is the first page header that passed
+``wp_in`` after the last one that the block took. Release beats, slot-3 headers
+and page headers that wait while the block is not RUNNING (after STOP) are
+flushed without a report, so send such a header again after START. So when
+INPUT_ABORT is the first error, FIRST_ERROR names the earliest page that the
+reset lost, and every page header sent after that page was lost too.
 
 ``rst_apb_n`` alone returns HMB_BASE and SPILL_BEATS to their reset values and
 ends any APB transfer in progress. The core keeps running with its active copy of

@@ -362,19 +362,22 @@ middle of the page) is completed with zero words, so every chunk still reaches
 the HMB. It returns to free once its chunks are acknowledged, and the group stays
 incomplete until the page is sent again.
 
-A page header that an nfi reset flushes from the input FIFO or the ingress skid
-registers is found by counting. The nfi domain counts the page headers (kind 0,
-slot 0 to 2) that pass ``wp_in`` in a 7-bit Gray counter and keeps the index of
-the last one. Neither is cleared by an nfi reset. Ingress counts the page headers
-that it takes, whether they are then accepted or dropped. Six core cycles after
-the core has seen the nfi reset, every count launched before it has arrived, and
-the nfi side accepts nothing until the reset ends. If the counts then differ,
-ingress levels its count and, while the block is RUNNING, raises one INPUT_ABORT
-with the kept index. A header that waits after STOP would not have been taken, so
-it is flushed without a report. The
+Page headers that an nfi reset flushes from the input FIFO or the ingress skid
+registers are found by counting. The nfi domain counts the page headers (kind 0,
+slot 0 to 2) that pass ``wp_in`` in a 7-bit Gray counter and writes the index of
+each into the next of 66 slots, in turn. Neither is cleared by an nfi reset.
+Ingress counts the page headers that it takes, whether they are then accepted or
+dropped, and steps its own slot number with each. Six core cycles after the core
+has seen the nfi reset, every count launched before it has arrived, and the nfi
+side accepts nothing until the reset ends. If the counts then differ, ingress
+reads the index in its slot, which is that of the first header it never took,
+and steps its count and slot past the flushed headers. While the block is
+RUNNING it then raises one INPUT_ABORT with that index. A header that waits
+after STOP would not have been taken, so it is flushed without a report. The
 event waits while a page request is unanswered, so a page that the same reset
 cuts is reported first. The FIFO and the skid registers hold at most 66 beats, so
-the two counts never differ by more than 66 and the 7-bit difference is exact.
+the two counts never differ by more than 66, the 7-bit difference is exact, and
+no slot is written again while its header can still be flushed.
 
 When the core sees an nfi reset, the scheduler makes the fill path discard its
 pages and stops requesting pages. The pages already requested, at most three

@@ -398,7 +398,7 @@ SRAMs' typical-only views, derated by 10% for timing, and is an estimate.
 | `make check-clocks STAGE=final` | skew and insertion delay at SS and FF in modes full and low |
 | `make check-floorplan`, `make check-utilization`, `make check-slvt` | floorplan, scan and spare cell checks, the starting utilization with the spare cells, and the SLVT share |
 | `make xcheck`, `make reset-check`, `make scan-flush`, `make equiv` | four-state reset check, each reset at its minimum length with an access right after it and the directed reset benches, scan shift through all eight chains, equivalence of the routed netlist with the RTL |
-| `make reset-directed DIRECTED="NAME ..."` | the directed reset benches alone (`input_abort`, `retire_race`, `apb_reset`, `pointer_zero`), all of them if none is named |
+| `make reset-directed DIRECTED="NAME ..."` | the directed reset benches alone (`input_abort`, `retire_race`, `apb_reset`, `pointer_zero`, `flushed_headers`), all of them if none is named |
 | `make reset-check-netlist RESET_NETLIST=FILE` | the reset runs on a netlist (`RESET_STARTS=x` for the quick runs) |
 | `make power-activity POWER_SIGNOFF=DIR`, `make power-report POWER_SIGNOFF=DIR` | register and SRAM port activity on the workload, and the power of a sign-off run by class, unit and macro, with its standard-cell part |
 | `make eco ECO_BASE=DIR ECO_CHANGE=FILE` | a functional ECO on a routed database: the change file edits the netlist, and `flow/eco.tcl` routes, repairs and fills it in `build/rtb_eco/` |

@@ -22,8 +22,9 @@ module rtb_header_ring
     end
   end
 
-  // store each index behind its own clock gate
-  logic [PAGE_BITS-1:0] slot_page [HEADER_SLOTS];
+  // Store each index behind its own clock gate. The slots form one packed vector, so that
+  // the 66 write clocks read as separate registers rather than as one memory.
+  logic [HEADER_SLOTS-1:0][PAGE_BITS-1:0] slot_page;
 
   for (genvar slot = 0; slot < HEADER_SLOTS; slot++) begin : g_slot
     logic slot_clk;
@@ -41,7 +42,15 @@ module rtb_header_ring
   end
 
   // The read slot comes from the other clock domain, which reads only while this side
-  // accepts nothing, so the selected index stands still.
-  assign read_page = slot_page[read_slot];
+  // accepts nothing, so the selected index stands still. A slot number past the last slot
+  // reads zero, so that the read is defined for every value.
+  always_comb begin
+    read_page = '0;
+    for (int slot = 0; slot < HEADER_SLOTS; slot++) begin
+      if (read_slot == HEADER_SLOT_BITS'(slot)) begin
+        read_page = slot_page[slot];
+      end
+    end
+  end
 
 endmodule

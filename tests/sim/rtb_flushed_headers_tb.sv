@@ -9,7 +9,7 @@ module rtb_flushed_headers_tb;
   localparam realtime QUIET_LIMIT = 3us;
   localparam realtime IDLE_LIMIT = 5us;
   localparam realtime STALL_LIMIT = 20us;
-  localparam realtime RUN_LIMIT = 1000us;
+  localparam realtime RUN_LIMIT = 20000us;
   localparam int STALL_CYCLES = 200;
 
   // group 15 is die 5 slot 0, pages 0x140 to 0x14f
@@ -444,6 +444,15 @@ module rtb_flushed_headers_tb;
     // the flushed headers straddle the slots' wrap, and after seven the count's.
     run_case(0, 4, 14, 0);
     run_case(1, 7, 14, 0);
+
+    // Put the first flushed header into each of the 66 slots in turn. A case that ends on
+    // slot s takes 16 headers for each warm-up group and 16 - flushed before the flush, so
+    // each slot comes from the smallest such count that is s modulo 66.
+    for (int slot = 0; slot < 66; slot++) begin
+      int count = (slot % 16 >= 2) ? slot : slot + 66;
+      int flushed = 16 - count % 16;
+      run_case(slot % 2, count / 16, flushed, (flushed <= 5) ? 10 : 0);
+    end
 
     $display("reset-check: flushed_headers: %0d cases, %0d errors", cases, errors);
     $display("reset-check: %s", errors == 0 ? "PASS" : "FAIL");

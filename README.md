@@ -4,28 +4,93 @@ Ponderosa-RTB is the foggy-fine retention buffer of a DRAM-less QLC SSD controll
 each foggy page from the write-path sequencer, compresses it losslessly in 4 KB chunks with
 four dictionary lanes, spills it to the host memory buffer over a 256-bit AXI4 master, and
 prefetches it back, earliest deadline first, before each die's fine program. It is one flat
-level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 72,903 cells
+level, `rtb`, in ASAP7, with its core clock at 1.1 GHz at SS in full-rate mode, 74,183 cells
 after synthesis and 18 SRAMs, and three modes (full, low, shift) on one netlist and layout.
 It holds 768 pages, three wordline slots for each of 16 dies (section Wordline slots below).
 Because the design is one level, its timing is flat: the sign-off timing of `rtb` is the
 timing of the whole block.
 
-![Routed layout of 1.3: FIFO columns on the west, staging rows north and south, cells coloured by unit, spare cell groups marked](doc/layout.png)
+![Routed layout of 1.4: FIFO columns on the west, staging rows north and south, cells coloured by unit, spare cell groups marked](doc/layout.png)
 
 The picture is drawn from the routed DEF by `make picture` (scripts/layout_picture.py), with the
 M8 and M9 power mesh left out. `make grid-picture` draws the power grid layer by layer
 (doc/power_grid.png).
 
-The main line holds release 1.3 (section Release 1.3): the design of release 1.2 with four
-repairs at the resets, laid out again in the outline and with the pins of 1.1. Release 1.2
+The main line holds release 1.4 (section Release 1.4): the design of release 1.3 with one more
+repair at the nfi reset, laid out again in the outline and with the pins of 1.1. Release 1.3
+(section Release 1.3) was the design of release 1.2 with four repairs at the resets. Release 1.2
 (section Release 1.2) added clock gates on the register banks and the SRAM clocks, power
 recovery in the flow, and spare cells for metal-only ECOs. Its layout passed sign-off (run r22),
 and it was not declared a release. Release 1.1 is commit d8311ca (section Release 1.1), release
 1.0 with ECO 1, which makes the block deliver every held page of a released group after STOP
 and enter IDLE by itself. `make release-1.1` builds it again from that commit (run r19), and
-the ECO stage (`flow/eco.tcl`) ran ECO 1 in that commit's tree. The layout of 1.3 needs no
-ECO, so the stage stays outside the build and continuous integration. Release 1.0 is commit 8874959
+the ECO stage (`flow/eco.tcl`) ran ECO 1 in that commit's tree. The layouts of 1.2 to 1.4 need
+no ECO, so the stage stays outside the build and continuous integration. Release 1.0 is commit 8874959
 (section Release 1.0).
+
+## Release 1.4
+
+Release 1.4 is the next layout of `rtb`, with one repair in the RTL of 1.3. It keeps the ports,
+pin shapes, pin order, outline and modes of 1.1, and its sign-off compares it with the layout of
+1.1, as for 1.2 and 1.3.
+
+An nfi reset can flush several page headers from the input FIFO and the ingress skid registers
+when a header cuts a page short within its first 64 beats. Release 1.3 reported them with one
+INPUT_ABORT that named the last of them, so every earlier one was lost without a report. The
+nfi domain now keeps the index of each page header that passes `wp_in` in a ring of 66 slots,
+and the INPUT_ABORT of the reset names the first header that ingress never took. FIRST_ERROR
+then names the earliest page that the reset lost, and the sequencer's duties of the integration
+notes bring every flushed page back (interface document, section Resets; run r26). The directed
+bench `flushed_headers` of `make reset-check` fails on the RTL of 1.3 (45 errors in 10 cases)
+and passes on 1.4 (76 cases, among them one for each slot of the ring).
+
+The RTL is frozen at commit 778686c (section RTL freeze). `make gds THREADS=8` builds the layout
+with the flow of 1.3 unchanged, and `make release-1.1` builds the layout of 1.1 that the frozen
+check compares with. The layout and its sign-off are in run r26.
+
+### Status of 1.4
+
+`signoff run signoff/rtb.toml --record -j 12` on the layout of 1.4 (run r26) gave SIGNOFF PASS
+rtb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record. It ran from 22:13 to
+23:40 UTC on 2026-12-25 and wrote `runs/signoff.csv`. The project's own checks of the same
+layout passed, each run on its own (run r26).
+
+| Target | Limit | Measured (run r26) | Source |
+|---|---|---|---|
+| Standard-cell power on the workload at TT | at most 50.9 mW | 46.18 mW (clock network 10.65, sequential 15.86, combinational 19.66), against 46.11 mW for 1.3 | sign-off `power`, `make power-report` |
+| Total power on the workload at TT | reported | 144.0 mW, of which 97.9 mW for the SRAMs; the SRAM part is an estimate | sign-off `power` |
+| Outline, pins, pin order, ports | those of 1.1 | 0 changes in each | sign-off `frozen` |
+| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 68.9% utilization after routing | sign-off `goals`, `placement` |
+| Starting utilization with the spare cells | 62% to the nearest point | 62.4% (62.0% before the spare cells) | `make check-utilization` |
+| Spare cells | every cell within 25 um of a group, about 1% of the cell area | 89 groups, farthest cell 19.8 um, 151.8 um2 (0.98%) | `make check-floorplan` |
+| Cells at synthesis | about 80,000 | 74,165 | sign-off `size` |
+| SLVT cells | at most 32% | 5.0% (4,345 of 86,628 placed cells) | `make check-slvt` |
+| Setup slack, SS | 0 or better | +31.2 ps full, +113.8 ps low, +340.0 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +4.4 ps in every mode (+27.9 ps at SS) | sign-off `slack` |
+| Skew, insertion delay | at most 60 ps, 380 ps | core_clk 39.1 ps and 322.1 ps at SS in mode full (mux chain 81.4 of 85 ps); nfi_clk 17.5 ps and 317.8 ps | `make check-clocks STAGE=final` |
+| Port register skew | sign-off bars | core_clk 12.9 ps of 45.5, nfi_clk 8.1 ps of 62.5 at SS | sign-off `clocks` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
+| Router DRC, opens | none | 0 violations, 0 of 101,137 signal nets open | sign-off `routing` |
+| Global route overflow | none | 7 and 4 tracks over the derated capacity of M2, each edge with free tracks (open) | `scripts/check_route.py` |
+| DRC and LVS of the GDS | clean | pass, pass | sign-off `drc`, `lvs` |
+| Static IR drop | 2% per rail | 1.49% on VDD (10.4 mV), 1.33% on VSS (9.3 mV) | sign-off `ir` |
+| Throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | sign-off `goals` |
+| Coverage | 90% of lines and branches | 99.77% and 99.61% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 90.0% and 75.0% | sign-off `mutants` |
+| Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
+| Crossings | every crossing synchronized or listed with a reason | pass, 19 of 19, the header count and the index slots among them | sign-off `crossings` |
+| Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 26 s for the RTL proof | sign-off, `make equiv` |
+| Reset at minimum length and the reset repairs | every run passes | 21 of 21 on the RTL (16 reset runs and 5 directed benches), 8 of 8 on the routed netlist from an unknown start | `make reset-check`, `reset-check-netlist` |
+| Scan | every chain shifts | 8 chains, 24,851 flops | `make scan-flush` |
+
+What is open (`signoff/pending`):
+
+* The global routes end 7 and 4 tracks over the derated capacity of M2, on gcell edges with free
+  tracks at the pin edges of the third and fourth staging columns, and detailed routing leaves no
+  violation.
+* Two surviving mutants with no bench run that catches them: `group_bare[17]` inverted in the
+  scheduler (from 1.2), and the input FIFO's taken pointer zeroed one edge early in scan_mode
+  (from 1.3).
 
 ## Release 1.3
 
@@ -53,65 +118,17 @@ The documents also give what the design does where they had been silent or wrong
 throughput that the bench measures (run r23). `make reset-check` runs a directed bench for each
 repair beside the reset runs.
 
-The RTL is frozen at commit 85933ae (section RTL freeze). `make gds THREADS=8` builds the
-layout, and `make release-1.1` builds the layout of 1.1 that the frozen check compares with.
-The layout and its sign-off are in run r25.
+Its RTL was frozen at commit 85933ae, and its layout and sign-off are in run r25.
 
 ### Status of 1.3
 
 `signoff run signoff/rtb.toml --record -j 10` on the layout of 1.3 (RTL and flow of commit
-85933ae; run r25) gave SIGNOFF PASS rtb: 29 passed; not applicable: antenna, rebuilt, levels,
-faults, record. It ran from 15:42 to 17:26 UTC on 2026-12-25 and wrote `runs/signoff.csv`. The
-project's own checks of the same layout (`scripts/check_all.sh` with the function checks left
-to the sign-off run) passed: 16 passed, 0 failed, with the starting utilization open as listed.
-
-| Target | Limit | Measured (run r25) | Source |
-|---|---|---|---|
-| Standard-cell power on the workload at TT | at most 50.9 mW | 46.11 mW (clock network 10.00, sequential 15.93, combinational 20.18), against 45.64 mW for 1.2 | sign-off `power`, `make power-report` |
-| Total power on the workload at TT | reported | 143.8 mW, of which 97.7 mW for the SRAMs; the SRAM part is an estimate | sign-off `power` |
-| Outline, pins, pin order, ports | those of 1.1 | 0 changes in each | sign-off `frozen` |
-| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 67.7% utilization after routing | sign-off `goals`, `placement` |
-| Starting utilization with the spare cells | 62% to the nearest point | 61.5% (open) | `make check-utilization` |
-| Spare cells | every cell within 25 um of a group, about 1% of the cell area | 89 groups, farthest cell 20.2 um, 151.8 um2 (1.00%) | `make check-floorplan` |
-| Cells at synthesis | about 80,000 | 72,638 | sign-off `size` |
-| Setup slack, SS | 0 or better | +31.4 ps full, +125.3 ps low, +368.4 ps shift | sign-off `slack` |
-| Hold slack, FF | 0 or better | +2.7 ps in every mode (+27.3 ps at SS) | sign-off `slack` |
-| Skew, insertion delay | at most 60 ps, 380 ps | core_clk 45.5 ps and 317.3 ps at SS in mode full (mux chain 81.3 of 85 ps); nfi_clk 17.7 ps and 297.9 ps | `make check-clocks STAGE=final` |
-| Port register skew | sign-off bars | core_clk 14.5 ps of 45.5, nfi_clk 10.6 ps of 62.5 at SS | sign-off `clocks` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
-| Router DRC, opens | none | 0 violations, 0 of 99,227 signal nets open | sign-off `routing` |
-| Global route overflow | none | 2 and 1 tracks over the derated capacity, each edge with free tracks (open) | `scripts/check_route.py` |
-| DRC and LVS of the GDS | clean | pass, pass | sign-off `drc`, `lvs` |
-| Static IR drop | 2% per rail | 1.49% on VDD (10.4 mV), 1.32% on VSS (9.3 mV) | sign-off `ir` |
-| Throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | sign-off `goals` |
-| Coverage | 90% of lines and branches | 99.77% and 99.61% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | 93.3% and 80.0% | sign-off `mutants` |
-| Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
-| Crossings | every crossing synchronized or listed with a reason | pass, 19 of 19, the header count and its index among them | sign-off `crossings` |
-| Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 9 s and 79 s | sign-off, `make equiv` |
-| Reset at minimum length and the reset repairs | every run passes | 20 of 20 on the RTL (16 reset runs and 4 directed benches), 8 of 8 on the routed netlist from an unknown start | `make reset-check`, `reset-check-netlist` |
-| Scan | every chain shifts | 8 chains, 24,187 flops; 178 spare flops in no chain | `make scan-flush` |
-
-What is open (`signoff/pending`):
-
-* The starting utilization with the spare cells is 61.5% in the outline of 1.1, against 62%.
-  The clock gates of 1.2 took out about 410 um2 of hold muxes, and 62% would take cells that
-  the function does not have.
-* The global routes end 2 and 1 tracks over the derated capacity of M2, on gcell edges with free
-  tracks at the pin edge of the fourth staging column, and detailed routing leaves no violation.
-* Two surviving mutants with no bench run that catches them: `group_bare[17]` inverted in the
-  scheduler (from 1.2), and the input FIFO's taken pointer zeroed one edge early in scan_mode.
-
-Continuous integration alone on the machine, in a clean clone of commit 7b4bdcb with an empty
-environment apart from `PATH`, took 28.2 minutes: 16 passed, 0 failed, the utilization open.
-Its layout step built the same routed DEF byte for byte (run r25).
-
-`signoff run signoff/rtb.toml --release -j 12` on the same layout then gave SIGNOFF PASS rtb:
-30 passed, the record of `runs/signoff.csv` among them; not applicable: antenna, rebuilt,
-levels, faults. It ran from 18:01 to 19:30 UTC. Release 1.3 is declared on these runs: its
-layout is built from the RTL, constraints and flow of commit 85933ae, which later commits leave
-unchanged. `make signoff`, which chains the layout, the build of 1.1, the sign-off and the own
-checks, was not run as one command from a clean checkout; its parts ran as described here.
+85933ae) gave SIGNOFF PASS rtb, 29 passed, on 2026-12-25, with setup +31.4 ps at SS in mode
+full, hold +2.7 ps at FF in every mode and 46.11 mW of standard-cell power on the workload, and
+`signoff run signoff/rtb.toml --release -j 12` then gave SIGNOFF PASS rtb, 30 passed. Release
+1.3 was declared on these runs (run r25). Its starting utilization (61.5%) and global route
+overflow (2 and 1 tracks) stood open. Its report of flushed page headers named only the last
+of them, which release 1.4 mends.
 
 ## Release 1.2
 
@@ -326,7 +343,12 @@ Known weaknesses.
 
 ## RTL freeze
 
-The RTL of 1.3 is frozen at commit 85933ae, before the layout of run r25. Each of its changes
+The RTL of 1.4 is frozen at commit 778686c, before the layout of run r26. Its change names the
+failing directed bench `flushed_headers` as its reason (run r26). At this freeze, synthesis gives 74,183 cells (74,165 counted by the sign-off) with 24,861 registers
+and 21,392 um2 with the SRAMs, and 24,851 flops are in the scan chains. The starting utilization
+is 62.0%, and 62.4% with the spare cells (floorplan log, `make check-utilization`).
+
+The RTL of 1.3 was frozen at commit 85933ae, before the layout of run r25. Each of its changes
 names a failing directed bench of the reset check as its reason (run r24). At this freeze,
 synthesis gives 72,903 cells (72,638 counted by the sign-off) and 21,104 um2 with the SRAMs,
 and 24,187 flops are in the scan chains. The starting utilization with the spare cells is 61.5%
@@ -346,7 +368,7 @@ The RTL of 1.0 was frozen at commit 1ce3616, after the change to three wordline 
 With the scan flops swapped in at the floorplan the cells took 14,500 um2, so 62% starting
 utilization of cells and SRAMs gave a core of 276.21 x 136.62 um (37,736 um2) on the 2:1
 outline, and with the 2.16 um margin on each side a die of 280.53 x 140.94 um, 39,538 um2,
-which releases 1.1 and 1.2 keep.
+which later releases keep.
 
 ## Targets and results of 1.0
 
@@ -425,15 +447,18 @@ project check reads the row of the surviving mutant.
 
 ## Known weaknesses
 
-* Six mutants survive in the sign-off of 1.3 (run r25), five of them those of 1.2. In a
+* Eight mutants survive in the sign-off of 1.4 (run r26), five of them those of 1.2. In a
   decompression lane, an entry's clock gate with its clock inverted writes the entry half a cycle
   early with the same data, which no read in that cycle can see. In the scheduler, two mutants
   (`pushed_last`, `finished_last`) move the moment a waiting header is judged by one core cycle,
   and the interface fixes no latency at that point, and `group_bare[17]` inverted changes only
   whether a dropped spill empties group 17, which no bench run drops. In staging, a lost reset
-  term on `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low. The new one
+  term on `spill_read_valid` changes only `axi_wdata` while `axi_wvalid` is low. The one of 1.3
   zeroes the input FIFO's taken pointer one edge early in scan_mode, which no simulation without
-  wire delay can see (`signoff/pending`).
+  wire delay can see (`signoff/pending`). The two of 1.4 are in the header index ring (one
+  slot's gate enable inverted, the write slot's wrap inverted), which the locked bench never
+  reads after several flushed headers. The directed bench `flushed_headers` fails on both (6 and
+  350 errors), but the sign-off's mutant runs take only the locked bench.
 * Two crossings are listed with a reason and not verified by the crossings check: the immediate
   assertion of each synchronized reset into the synchronous resets of its domain, and the clock
   mux's select gated by the other leg's enable. The bench runs `reset_min` and `mode_switch`
@@ -446,15 +471,15 @@ project check reads the row of the surviving mutant.
   were ready at least 1 us before the choice, and foggy n+3 must start its first write within
   600 core cycles of fine n's last beat, a bound that the specification does not state. The
   workload run takes only dies 0 to 5 to foggy 2 and fine 0.
-* Margins are thin in places: on 1.3 hold at FF is +2.7 ps and setup in mode full at SS +31.4 ps
-  (run r25). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
+* Margins are thin in places: on 1.4 hold at FF is +4.4 ps and setup in mode full at SS +31.2 ps
+  (run r26). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
   the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
   staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
 * A release that arrives after its group has been freed counts as the release of the next
   wordline in that slot (review row C8). This is unchanged from 1.0. The integration notes tell
   the sequencer to resend releases after an nfi reset only for groups still held, and no bench
   run sends a release to a freed group.
-* The bench runs take 109 s together in the sign-off's build of 1.3 (run r25), against the 40 s
+* The bench runs take 86 s together in the sign-off's build of 1.4 (run r26), against the 40 s
   it asks for, because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
@@ -465,20 +490,20 @@ project check reads the row of the surviving mutant.
   the pace, beside the layout (1,091 s) and the routed checks. That leaves little room: a
   slower machine or a larger bench would pass 30 minutes.
 * The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
-  for the 1.2 or 1.3 database exists, so continuous integration does not run the stage, and its
+  for the 1.2, 1.3 or 1.4 database exists, so continuous integration does not run the stage, and its
   next run will be the first on a layout with clock gates and spare cells. Run r15 exercised its
   repair rounds on ECO 1. The stage cannot size or split base cells.
 * `flow/route.tcl` times estimated wires in its `route_wns.txt`, since its extraction never
-  reaches the timer. On the layout of 1.3 it read +5.0 ps of hold at FF, where the sign-off's
-  extracted timing gave +2.7 ps (run r25). A trial layout of 1.2 passed the flow with +5.1 ps and
+  reaches the timer. On the layout of 1.4 it read +3.8 ps of hold at FF, where the sign-off's
+  extracted timing gave +4.4 ps, and on 1.3 +5.0 ps where the sign-off gave +2.7 ps (runs r25
+  and r26). A trial layout of 1.2 passed the flow with +5.1 ps and
   missed hold by 0.35 ps in the sign-off (run r22).
 * Power recovery (`repair_timing -recover_power` after the tree and on the global routes) gained
   nothing measurable on the workload at TT, 45.74 mW with it against 45.67 mW without it on
   the same placement (run r21). It does not run after detailed routing.
-* The starting utilization with the spare cells is 61.3% in the outline of 1.1, against the 62%
-  of the plan, and the global routes end a few tracks over the derated capacity of M2 at single
-  gcell edges that have free tracks. Both stand open in `signoff/pending` with their causes
-  (runs r20 and r22).
+* The global routes end a few tracks over the derated capacity of M2 at single gcell edges that
+  have free tracks, at the pin edges of the staging columns. This stands open in
+  `signoff/pending` with its figure and cause (runs r22 and r26).
 * Some clock gates can be stuck open without a bench run seeing it: the scheduler's group table,
   whose gates open on a superset of its events and whose bits keep their own holds, the AXI read
   data and the core register read data, which had no hold before, and the staging write data,
@@ -487,7 +512,7 @@ project check reads the row of the surviving mutant.
   model passes an edge on an unknown enable.
 * The reset runs from a random start take about 11 minutes each on a netlist, so continuous
   integration runs the routed netlist from an unknown start only, and the random-start netlist
-  runs were not run for 1.2 or 1.3. The directed reset benches reach into the RTL by
+  runs were not run for 1.2, 1.3 or 1.4. The directed reset benches reach into the RTL by
   hierarchical name, so they run on the RTL only.
 * The directed reset benches add wire delay by forcing a synchronizer's input to a delayed copy
   of its driver, so a pointer is always seen whole and never with only some bits new. Some of
@@ -497,13 +522,9 @@ project check reads the row of the surviving mutant.
   branches of the nfi domain's reset, each bounded by 5 ns from the port. The branch inside the
   nfi domain also carries the release of the reset, which its timing holds to one nfi_clk period,
   so the difference is bounded by reasoning, but no check measures it.
-* One INPUT_ABORT reports every page header that an nfi reset flushes, and FIRST_ERROR names the
-  earliest page lost only if IRQ_STATUS was clear before the reset. A header that cut a page in
-  its first 64 beats can leave two page headers in the input FIFO, and the first is not named
-  (interface document, section Resets).
 * No spare cell has been used by an ECO yet. Linking a spare flop into a scan chain by metal
   alone (review item P3) is left to the first metal-only ECO.
-* The clock mux chain is 81.3 ps at SS in mode full on the routed layout of 1.3, against its
+* The clock mux chain is 81.4 ps at SS in mode full on the routed layout of 1.4, against its
   85 ps limit (`make check-clocks STAGE=final`), so one more cell in that chain would break it.
 * OpenROAD's timing passes no rising edge of scan_clk through the leg gates of the core clock
   mux, whose test enables scan_mode holds at 1 in mode shift, and so leaves every core_clk

@@ -1,6 +1,7 @@
 // Host memory behind the AXI port
 
-  // A core reset clears the memory, so a read of a page not spilled since then fails.
+  // A core reset clears the memory, so a read of a page not spilled since then fails. A bench
+  // can hold a channel by driving its ready low.
   typedef struct {
     logic [39:0] next_address;
     int          beats_left;
@@ -24,9 +25,9 @@
       axi_rlast <= 0;
     end else begin
       // store write data once its burst address is known
-      if (axi_awvalid === 1'b1)
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1)
         hmb_writes.push_back('{axi_awaddr, 0});
-      if (axi_wvalid === 1'b1)
+      if (axi_wvalid === 1'b1 && axi_wready === 1'b1)
         hmb_write_beats.push_back({axi_wlast, axi_wdata});
       while (hmb_writes.size() > 0 && hmb_write_beats.size() > 0) begin
         hmb[hmb_writes[0].next_address] = hmb_write_beats[0][255:0];
@@ -43,7 +44,7 @@
       axi_bvalid <= hmb_responses_owed > 0;
 
       // return read data in order
-      if (axi_arvalid === 1'b1)
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1)
         hmb_reads.push_back('{axi_araddr, axi_arlen + 1});
       if (axi_rvalid && axi_rready === 1'b1) begin
         hmb_reads[0].next_address += 32;

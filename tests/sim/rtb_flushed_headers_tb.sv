@@ -17,34 +17,7 @@ module rtb_flushed_headers_tb;
   localparam int FIRST_PAGE = 10'h140;
   localparam int LAST_PAGE = 10'h14f;
 
-  int errors = 0;
-  int case_errors = 0;
-  int cases = 0;
-  string case_name;
-
-  // report the first errors of a case and count the rest
-  function automatic void fail(string message);
-    errors++;
-    if (case_errors++ < 3)
-      $error("reset-check: error at %0.3f ns: %s: %s", $realtime, case_name, message);
-  endfunction
-
-  // clocks
-  initial begin
-    fork
-      run_clock(clk_sys, 0.909ns, 0.2005ns);
-      run_clock(clk_lp, 1.667ns, 0.7005ns);
-      run_clock(nfi_clk, 1.25ns, 0.4005ns);
-      run_clock(pclk, 10ns, 3.0005ns);
-      run_clock(scan_clk, 10ns, 5.0005ns);
-    join_none
-  end
-
-  // page contents, with a new generation for a page sent again
-  function automatic logic [255:0] data_beat(int index, int generation, int beat);
-    logic [63:0] word = {16'h5eed, 6'h0, 10'(index), 8'(generation), 8'h0, 16'(beat)};
-    return {64'h0, word ^ 64'hffff, 64'h0, word};
-  endfunction
+  `include "rtb_bench_pages.svh"
 
   // Give each group its own deadline, so that the warm-up groups leave in the order sent.
   function automatic logic [255:0] page_header(int index);
@@ -54,20 +27,7 @@ module rtb_flushed_headers_tb;
     return data;
   endfunction
 
-  function automatic logic [255:0] release_header(int index);
-    logic [255:0] data = '0;
-    data[9:4] = index[9:4];
-    data[13:12] = 2'd1;
-    return data;
-  endfunction
-
   // sequencer at wp_in
-  typedef struct {
-    logic sop;
-    logic [255:0] data;
-    int page;
-  } beat_t;
-
   beat_t send_queue [$];
   int handed_over [$];
   int ready_low_cycles = 0;
@@ -148,111 +108,9 @@ module rtb_flushed_headers_tb;
     end
   end
 
-  // host memory buffer, whose write address channel the case can hold
-  typedef struct {
-    logic [39:0] address;
-    int beats;
-  } burst_t;
+  `include "rtb_bench_hmb.svh"
 
-  logic [255:0] hmb [logic [39:0]];
-  burst_t write_bursts [$];
-  burst_t read_bursts [$];
-  logic [255:0] write_data [$];
-  int write_beat;
-  int read_beat;
-  int responses;
-  logic [39:0] read_address;
-
-  always @(posedge axi_aclk) begin
-    if (!rst_core_n) begin
-      hmb.delete();
-      write_bursts.delete();
-      read_bursts.delete();
-      write_data.delete();
-      write_beat = 0;
-      read_beat = 0;
-      responses = 0;
-      axi_bvalid <= 0;
-      axi_rvalid <= 0;
-      axi_rlast <= 0;
-    end else begin
-      // store write bursts
-      if (axi_awvalid && axi_awready)
-        write_bursts.push_back('{axi_awaddr, axi_awlen + 1});
-      if (axi_wvalid && axi_wready)
-        write_data.push_back(axi_wdata);
-      while (write_bursts.size() > 0 && write_data.size() > 0) begin
-        hmb[write_bursts[0].address + 32 * write_beat] = write_data.pop_front();
-        if (++write_beat == write_bursts[0].beats) begin
-          void'(write_bursts.pop_front());
-          write_beat = 0;
-          responses++;
-        end
-      end
-
-      // answer each burst in order
-      if (axi_bvalid && axi_bready)
-        responses--;
-      axi_bvalid <= responses > 0;
-
-      // return read bursts
-      if (axi_arvalid && axi_arready)
-        read_bursts.push_back('{axi_araddr, axi_arlen + 1});
-      if (axi_rvalid && axi_rready && ++read_beat == read_bursts[0].beats) begin
-        void'(read_bursts.pop_front());
-        read_beat = 0;
-      end
-      if (read_bursts.size() > 0) begin
-        if (!(axi_rvalid && !axi_rready)) begin
-          read_address = read_bursts[0].address + 32 * read_beat;
-          axi_rdata <= hmb.exists(read_address) ? hmb[read_address] : '0;
-        end
-        axi_rvalid <= 1;
-        axi_rlast <= read_beat == read_bursts[0].beats - 1;
-      end else begin
-        axi_rvalid <= 0;
-        axi_rlast <= 0;
-      end
-    end
-  end
-
-  // APB master
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
-    logic ready;
-    logic error;
-    @(posedge pclk);
-    apb_transfer(write, address, value, data, ready, error);
-    if (ready !== 1'b1 || error !== 1'b0)
-      fail($sformatf("APB access to %h ended with pready %b pslverr %b", address, ready, error));
-  endtask
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] value);
-    logic [31:0] ignored;
-    apb_access(1, address, value, ignored);
-  endtask
-
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    apb_access(0, address, '0, data);
-  endtask
-
-  task automatic expect_register(string name, logic [11:0] address, logic [31:0] expected);
-    logic [31:0] value;
-    apb_read(address, value);
-    if (value !== expected)
-      fail($sformatf("%s %h, expected %h", name, value, expected));
-  endtask
-
-  // Poll a register until its masked value matches, or give up after the limit.
-  task automatic wait_register(string name, logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
-                               realtime limit);
-    logic [31:0] value;
-    realtime start = $realtime;
-    do
-      apb_read(address, value);
-    while ((value & mask) !== expected && $realtime - start < limit);
-    if ((value & mask) !== expected)
-      fail($sformatf("%s %h after %0.0f ns, expected %h", name, value, limit, expected));
-  endtask
+  `include "rtb_bench_registers.svh"
 
   // Wait until the given number of pages has left at wp_out, or the port has been quiet
   // for the limit with nothing left to send.

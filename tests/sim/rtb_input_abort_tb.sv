@@ -20,38 +20,11 @@ module rtb_input_abort_tb;
   localparam int LAST_PAGE = 10'h0cf;
   localparam logic [15:0] DEADLINE = 16'h0340;
 
-  int errors = 0;
-  int case_errors = 0;
-  int cases = 0;
-  string case_name;
-
-  // report the first errors of a case and count the rest
-  function automatic void fail(string message);
-    errors++;
-    if (case_errors++ < 3)
-      $error("reset-check: error at %0.3f ns: %s: %s", $realtime, case_name, message);
-  endfunction
-
-  // clocks
-  initial begin
-    fork
-      run_clock(clk_sys, 0.909ns, 0.2005ns);
-      run_clock(clk_lp, 1.667ns, 0.7005ns);
-      run_clock(nfi_clk, 1.25ns, 0.4005ns);
-      run_clock(pclk, 10ns, 3.0005ns);
-      run_clock(scan_clk, 10ns, 5.0005ns);
-    join_none
-  end
+  `include "rtb_bench_pages.svh"
 
   int nfi_edges = 0;
   always @(posedge nfi_clk)
     nfi_edges++;
-
-  // page contents, with a new generation for a page sent again
-  function automatic logic [255:0] data_beat(int index, int generation, int beat);
-    logic [63:0] word = {16'h5eed, 6'h0, 10'(index), 8'(generation), 8'h0, 16'(beat)};
-    return {64'h0, word ^ 64'hffff, 64'h0, word};
-  endfunction
 
   function automatic logic [255:0] page_header(int index);
     logic [255:0] data = '0;
@@ -60,20 +33,7 @@ module rtb_input_abort_tb;
     return data;
   endfunction
 
-  function automatic logic [255:0] release_header(int index);
-    logic [255:0] data = '0;
-    data[9:4] = index[9:4];
-    data[13:12] = 2'd1;
-    return data;
-  endfunction
-
   // sequencer at wp_in
-  typedef struct {
-    logic sop;
-    logic [255:0] data;
-    int page;
-  } beat_t;
-
   beat_t send_queue [$];
   int handed_over [$];
   int watched_page = -1;
@@ -225,43 +185,7 @@ module rtb_input_abort_tb;
     end
   end
 
-  // APB master
-  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
-    logic ready;
-    logic error;
-    @(posedge pclk);
-    apb_transfer(write, address, value, data, ready, error);
-    if (ready !== 1'b1 || error !== 1'b0)
-      fail($sformatf("APB access to %h ended with pready %b pslverr %b", address, ready, error));
-  endtask
-
-  task automatic apb_write(logic [11:0] address, logic [31:0] value);
-    logic [31:0] ignored;
-    apb_access(1, address, value, ignored);
-  endtask
-
-  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
-    apb_access(0, address, '0, data);
-  endtask
-
-  task automatic expect_register(string name, logic [11:0] address, logic [31:0] expected);
-    logic [31:0] value;
-    apb_read(address, value);
-    if (value !== expected)
-      fail($sformatf("%s %h, expected %h", name, value, expected));
-  endtask
-
-  // Poll a register until its masked value matches, or give up after the limit.
-  task automatic wait_register(string name, logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
-                               realtime limit);
-    logic [31:0] value;
-    realtime start = $realtime;
-    do
-      apb_read(address, value);
-    while ((value & mask) !== expected && $realtime - start < limit);
-    if ((value & mask) !== expected)
-      fail($sformatf("%s %h after %0.0f ns, expected %h", name, value, limit, expected));
-  endtask
+  `include "rtb_bench_registers.svh"
 
   // all three resets, then the mode's clock, START and the group selected
   task automatic restart(bit low_mode);

@@ -434,7 +434,7 @@ are in `doc/`: the specification, the interface, the review table and the integr
 Run records, the runs table and `runs/signoff.csv` are in `runs/`. `signoff/pending` lists what
 is open, each with its reason.
 
-The rows `utilization` and `route_overflow` begin their reason with the figure of the layout in
+A row `utilization` or `route_overflow` begins its reason with the figure of the layout in
 brackets, as `[figure N%]` and `[figure first N tracks, incremental N tracks]` (the first global
 route and the incremental one after repair). When a new layout changes a figure, you edit it
 there. `make check-utilization` reports the starting utilization as open only while, rounded to
@@ -443,7 +443,7 @@ the overflow of each global route as open only while it is at most the row's tra
 route. A listed row without a readable figure fails its check, and so does a check that cannot
 read its own figure. No other row turns a failure into an open item. `scripts/check_all.sh`
 counts a listed step as open only when the step passed and its log has an open line, and no
-project check reads the row of the surviving mutant.
+project check reads the rows of the surviving mutants.
 
 ## Known weaknesses
 

@@ -165,6 +165,10 @@ gate enable inverted, and the write slot's wrap at 65 inverted. The locked bench
 slot after several flushed headers, so it cannot see either, and the sign-off's mutant runs take
 only that bench. The directed bench ``flushed_headers`` fails on both (above).
 
+Continuous integration (``.ci/run`` with an empty environment apart from ``PATH``) ran alone on
+the machine in a clean clone of commit 69920fe and passed in 16.9 minutes (1,011 s): 17 passed,
+0 failed, nothing open. Its layout step built the same routed DEF byte for byte.
+
 Not checked
 -----------
 

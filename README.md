@@ -53,7 +53,10 @@ check compares with. The layout and its sign-off are in run r26.
 `signoff run signoff/rtb.toml --record -j 12` on the layout of 1.4 (run r26) gave SIGNOFF PASS
 rtb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record. It ran from 22:13 to
 23:40 UTC on 2026-12-25 and wrote `runs/signoff.csv`. The project's own checks of the same
-layout passed, each run on its own (run r26).
+layout passed, each run on its own (run r26). Continuous integration alone on the machine, in a
+clean clone of commit 69920fe with an empty environment apart from `PATH`, passed in 16.9
+minutes (1,011 s): 17 passed, 0 failed, nothing open. Its layout step built the same routed DEF
+byte for byte.
 
 | Target | Limit | Measured (run r26) | Source |
 |---|---|---|---|
@@ -484,11 +487,12 @@ project check reads the rows of the surviving mutants.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
-* The project checks of `make check`, which CI runs, took 28.2 minutes (1,692 s, 16 passed, 0
-  failed, the utilization open) in a clean clone of commit 7b4bdcb on a machine running nothing
-  else, against the 30-minute aim (run r25). The function checks with the mutants (1,446 s) set
-  the pace, beside the layout (1,091 s) and the routed checks. That leaves little room: a
-  slower machine or a larger bench would pass 30 minutes.
+* The project checks of `make check`, which CI runs, took 16.9 minutes (1,011 s, 17 passed, 0
+  failed) in a clean clone of commit 69920fe on a machine running nothing else, and 28.2
+  minutes for 1.3 in a clean clone of commit 7b4bdcb, against the 30-minute aim (runs r25 and
+  r26). The function checks with the mutants (971 s on 1.4) set the pace, beside the layout
+  (462 s) and the routed checks. Their time varies by half from run to run, so a slower machine
+  or a larger bench could pass 30 minutes.
 * The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
   for the 1.2, 1.3 or 1.4 database exists, so continuous integration does not run the stage, and its
   next run will be the first on a layout with clock gates and spare cells. Run r15 exercised its

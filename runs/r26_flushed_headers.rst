@@ -126,7 +126,7 @@ Check                             Result
 ``make check-slvt``               5.0% SLVT (4,345 of 86,628 placed cells), at most 32%
 ``make scan-flush``               8 chains, 24,851 flops, no mismatch
 ``make equiv``                    routed equal to synthesized, synthesized equal to RTL (26 s)
-``make reset-check-netlist``      8 of 8 runs on the routed netlist from an unknown start (6.1 min)
+``make reset-check-netlist``      8 of 8 runs on the routed netlist from an unknown start (6.1 min), and 8 of 8 from a random start (``RESET_STARTS=random``, seed 1, 66.6 min)
 ``scripts/check_route.py``        0 router DRC, overflow 7 and 4 tracks (open, listed with 7 and 4)
 ================================= =============================================================
 
@@ -172,6 +172,6 @@ the machine in a clean clone of commit 69920fe and passed in 16.9 minutes (1,011
 Not checked
 -----------
 
-The reset runs from a random start were not run on the netlists. ``make signoff`` was not run as
+The reset runs from a random start were not run on the synthesized netlist. ``make signoff`` was not run as
 one command from a clean checkout. The directed bench runs on the RTL only, since it reads the
 header counts by hierarchical name to check that each case flushes the headers it means to.

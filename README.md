@@ -83,7 +83,7 @@ byte for byte.
 | Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
 | Crossings | every crossing synchronized or listed with a reason | pass, 19 of 19, the header count and the index slots among them | sign-off `crossings` |
 | Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 26 s for the RTL proof | sign-off, `make equiv` |
-| Reset at minimum length and the reset repairs | every run passes | 21 of 21 on the RTL (16 reset runs and 5 directed benches), 8 of 8 on the routed netlist from an unknown start | `make reset-check`, `reset-check-netlist` |
+| Reset at minimum length and the reset repairs | every run passes | 21 of 21 on the RTL (16 reset runs and 5 directed benches); on the routed netlist 8 of 8 from an unknown start and 8 of 8 from a random start (seed 1, 66.6 min) | `make reset-check`, `reset-check-netlist` |
 | Scan | every chain shifts | 8 chains, 24,851 flops | `make scan-flush` |
 
 What is open (`signoff/pending`):
@@ -514,10 +514,11 @@ project check reads the rows of the surviving mutants.
   which the banks read only after a write grant. The reset check catches a gate that lacks its
   reset term, where the four-state check `make xcheck` does not, because the gate's four-state
   model passes an edge on an unknown enable.
-* The reset runs from a random start take about 11 minutes each on a netlist, so continuous
-  integration runs the routed netlist from an unknown start only, and the random-start netlist
-  runs were not run for 1.2, 1.3 or 1.4. The directed reset benches reach into the RTL by
-  hierarchical name, so they run on the RTL only.
+* The reset runs from a random start take about 8 to 10 minutes each on a netlist, so
+  continuous integration runs the routed netlist from an unknown start only. The random-start
+  runs passed on the routed netlist of 1.4 with seed 1 only (8 of 8, run r26), and were not run
+  for 1.2 or 1.3 or on the synthesized netlist of 1.4. The directed reset benches reach into the
+  RTL by hierarchical name, so they run on the RTL only.
 * The directed reset benches add wire delay by forcing a synchronizer's input to a delayed copy
   of its driver, so a pointer is always seen whole and never with only some bits new. Some of
   their checks were never seen to fail (run r24).

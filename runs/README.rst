@@ -219,7 +219,7 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0
      - 151.8 um2 of spare cells, 67.7% after routing
    * - `r26 <r26_flushed_headers.rst>`_
-     - the layout of 1.4: every page header that an nfi reset flushes is reported, from a ring of 66 index slots; the directed bench fails on the 1.3 RTL and passes on 1.4; whole sign-off with --record, SIGNOFF PASS; own checks passed
+     - the layout of 1.4: every page header that an nfi reset flushes is reported, from a ring of 66 index slots; the directed bench fails on the 1.3 RTL and passes on 1.4; whole sign-off with --record and with --release, SIGNOFF PASS; own checks and CI passed
      - +31.2 ps (sign-off)
      - 0
      - +4.4 ps (sign-off, every mode)

@@ -169,6 +169,20 @@ Continuous integration (``.ci/run`` with an empty environment apart from ``PATH`
 the machine in a clean clone of commit 69920fe and passed in 16.9 minutes (1,011 s): 17 passed,
 0 failed, nothing open. Its layout step built the same routed DEF byte for byte.
 
+Release run
+-----------
+
+``signoff run signoff/rtb.toml --release -j 12 --out build/signoff/rtb14-release`` ran on the
+same layout from 00:06 to 01:25 UTC on 2026-12-26, beside the random-start reset runs on the
+routed netlist, and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3566 s
+   PASS  gatesim      24 of 24 items passed, 4749 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rtb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

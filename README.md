@@ -58,6 +58,14 @@ clean clone of commit 69920fe with an empty environment apart from `PATH`, passe
 minutes (1,011 s): 17 passed, 0 failed, nothing open. Its layout step built the same routed DEF
 byte for byte.
 
+`signoff run signoff/rtb.toml --release -j 12` on the same layout then gave SIGNOFF PASS rtb:
+30 passed, the record of `runs/signoff.csv` among them; not applicable: antenna, rebuilt,
+levels, faults. It ran from 00:06 to 01:25 UTC on 2026-12-26. Release 1.4 is declared on these
+runs: its layout is built from the RTL, constraints and flow of commit 778686c, which later
+commits leave unchanged. `make signoff`, which chains the layout, the build of 1.1, the sign-off
+and the own checks, was not run as one command from a clean checkout; its parts ran as
+described here.
+
 | Target | Limit | Measured (run r26) | Source |
 |---|---|---|---|
 | Standard-cell power on the workload at TT | at most 50.9 mW | 46.18 mW (clock network 10.65, sequential 15.86, combinational 19.66), against 46.11 mW for 1.3 | sign-off `power`, `make power-report` |

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 repair_design
 
 # second pass with the chains and buffers in place
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -routability_target_rc_metric $routability_target
 detailed_placement
 
 # repair setup at the slow corner

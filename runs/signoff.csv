@@ -3,19 +3,19 @@ rtb,bench_fill_words_per_cycle,2.903
 rtb,bench_spill_words_per_cycle,2.903
 rtb,bench_window_end_ns,380777
 rtb,bench_window_start_ns,360756
-rtb,cell_area_um2,16909.4
+rtb,cell_area_um2,16774.5
 rtb,core_area_um2,37735.8
 rtb,die_area_um2,39537.9
-rtb,excepted_endpoints,18548
+rtb,excepted_endpoints,18552
 rtb,exceptions,45
-rtb,hold_slack_ns,0.00439
+rtb,hold_slack_ns,0.003939
 rtb,max_delays_ns,8.825
 rtb,period_ns,0.90909
-rtb,power_mw,144.041
-rtb,setup_slack_ns,0.031198
+rtb,power_mw,144.282
+rtb,setup_slack_ns,0.01492
 rtb,synth_cells,74165
-rtb,timed_endpoints,183976
-rtb,wire_length_um,1.131e+06
+rtb,timed_endpoints,183978
+rtb,wire_length_um,1.18196e+06
 rtb_eco,bench_fill_words_per_cycle,2.903
 rtb_eco,bench_spill_words_per_cycle,2.903
 rtb_eco,bench_window_end_ns,380697

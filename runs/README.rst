@@ -226,3 +226,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 7 and 4 tracks (open)
      - 0
      - 151.8 um2 of spare cells, 68.9% after routing
+   * - `r27 <r27_route_overflow_1_4.rst>`_
+     - the layout of 1.4 again, with the placer's routability aim at 80% of capacity: both global routes end without overflow; whole sign-off with --record, SIGNOFF PASS; own checks passed
+     - +14.9 ps (sign-off)
+     - 0
+     - +3.9 ps (sign-off, every mode)
+     - 0 and 0 tracks
+     - 0
+     - 151.8 um2 of spare cells, 68.5% after routing

@@ -45,60 +45,54 @@ bench `flushed_headers` of `make reset-check` fails on the RTL of 1.3 (45 errors
 and passes on 1.4 (76 cases, among them one for each slot of the ring).
 
 The RTL is frozen at commit 778686c (section RTL freeze). `make gds THREADS=8` builds the layout
-with the flow of 1.3 unchanged, and `make release-1.1` builds the layout of 1.1 that the frozen
-check compares with. The layout and its sign-off are in run r26.
+with the flow of 1.3 and one placement setting of commit c5fa0ac: the second placement pass aims
+the routing demand of crowded places at 80% of their capacity (`routability_target` in
+`flow/settings.tcl`), so that both global routes end without overflow. `make release-1.1`
+builds the layout of 1.1 that the frozen check compares with. The function and its directed
+bench are in run r26, the layout and its sign-off in run r27.
 
 ### Status of 1.4
 
-`signoff run signoff/rtb.toml --record -j 12` on the layout of 1.4 (run r26) gave SIGNOFF PASS
-rtb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record. It ran from 22:13 to
-23:40 UTC on 2026-12-25 and wrote `runs/signoff.csv`. The project's own checks of the same
-layout passed, each run on its own (run r26). Continuous integration alone on the machine, in a
-clean clone of commit 69920fe with an empty environment apart from `PATH`, passed in 16.9
-minutes (1,011 s): 17 passed, 0 failed, nothing open. Its layout step built the same routed DEF
-byte for byte.
+`signoff run signoff/rtb.toml --record -j 12` on the layout of 1.4 (run r27) gave SIGNOFF PASS
+rtb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record. It ran from 03:30 to
+05:01 UTC on 2026-12-26 and wrote `runs/signoff.csv`. The project's own checks of the same
+layout passed, each run on its own (run r27).
 
-`signoff run signoff/rtb.toml --release -j 12` on the same layout then gave SIGNOFF PASS rtb:
-30 passed, the record of `runs/signoff.csv` among them; not applicable: antenna, rebuilt,
-levels, faults. It ran from 00:06 to 01:25 UTC on 2026-12-26. Release 1.4 is declared on these
-runs: its layout is built from the RTL, constraints and flow of commit 778686c, which later
-commits leave unchanged. `make signoff`, which chains the layout, the build of 1.1, the sign-off
-and the own checks, was not run as one command from a clean checkout; its parts ran as
-described here.
+The layout of run r27 is built from the RTL and constraints of commit 778686c and the flow of
+commit c5fa0ac, which later commits leave unchanged. `make signoff`, which chains the layout,
+the build of 1.1, the sign-off and the own checks, was not run as one command from a clean
+checkout; its parts ran as described here.
 
-| Target | Limit | Measured (run r26) | Source |
+| Target | Limit | Measured (run r27) | Source |
 |---|---|---|---|
-| Standard-cell power on the workload at TT | at most 50.9 mW | 46.18 mW (clock network 10.65, sequential 15.86, combinational 19.66), against 46.11 mW for 1.3 | sign-off `power`, `make power-report` |
-| Total power on the workload at TT | reported | 144.0 mW, of which 97.9 mW for the SRAMs; the SRAM part is an estimate | sign-off `power` |
+| Standard-cell power on the workload at TT | at most 50.9 mW | 46.45 mW (clock network 10.49, sequential 15.82, combinational 20.15), against 46.11 mW for 1.3 | sign-off `power`, `make power-report` |
+| Total power on the workload at TT | reported | 144.3 mW, of which 97.8 mW for the SRAMs; the SRAM part is an estimate | sign-off `power` |
 | Outline, pins, pin order, ports | those of 1.1 | 0 changes in each | sign-off `frozen` |
-| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 68.9% utilization after routing | sign-off `goals`, `placement` |
+| Die | at most 39,538 um2 | 280.53 x 140.94 um, 39,538 um2; 68.5% utilization after routing | sign-off `goals`, `placement` |
 | Starting utilization with the spare cells | 62% to the nearest point | 62.4% (62.0% before the spare cells) | `make check-utilization` |
-| Spare cells | every cell within 25 um of a group, about 1% of the cell area | 89 groups, farthest cell 19.8 um, 151.8 um2 (0.98%) | `make check-floorplan` |
+| Spare cells | every cell within 25 um of a group, about 1% of the cell area | 89 groups, farthest cell 19.9 um, 151.8 um2 (0.98%) | `make check-floorplan` |
 | Cells at synthesis | about 80,000 | 74,165 | sign-off `size` |
-| SLVT cells | at most 32% | 5.0% (4,345 of 86,628 placed cells) | `make check-slvt` |
-| Setup slack, SS | 0 or better | +31.2 ps full, +113.8 ps low, +340.0 ps shift | sign-off `slack` |
-| Hold slack, FF | 0 or better | +4.4 ps in every mode (+27.9 ps at SS) | sign-off `slack` |
-| Skew, insertion delay | at most 60 ps, 380 ps | core_clk 39.1 ps and 322.1 ps at SS in mode full (mux chain 81.4 of 85 ps); nfi_clk 17.5 ps and 317.8 ps | `make check-clocks STAGE=final` |
-| Port register skew | sign-off bars | core_clk 12.9 ps of 45.5, nfi_clk 8.1 ps of 62.5 at SS | sign-off `clocks` |
+| SLVT cells | at most 32% | 4.2% (3,638 of 87,148 placed cells) | `make check-slvt` |
+| Setup slack, SS | 0 or better | +14.9 ps full, +106.9 ps low, +352.4 ps shift | sign-off `slack` |
+| Hold slack, FF | 0 or better | +3.9 ps in every mode (+28.9 ps at SS) | sign-off `slack` |
+| Skew, insertion delay | at most 60 ps, 380 ps | core_clk 32.4 ps and 309.3 ps at SS in mode full (mux chain 81.8 of 85 ps); nfi_clk 18.3 ps and 297.4 ps | `make check-clocks STAGE=final` |
+| Port register skew | sign-off bars | core_clk 13.0 ps of 45.5, nfi_clk 8.5 ps of 62.5 at SS | sign-off `clocks` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass, 19 of 19 | sign-off `electrical` |
-| Router DRC, opens | none | 0 violations, 0 of 101,137 signal nets open | sign-off `routing` |
-| Global route overflow | none | 7 and 4 tracks over the derated capacity of M2, each edge with free tracks (open) | `scripts/check_route.py` |
+| Router DRC, opens | none | 0 violations, 0 of 100,225 signal nets open | sign-off `routing` |
+| Global route overflow | none | 0 tracks after the first global route and after the incremental one | `scripts/check_route.py` |
 | DRC and LVS of the GDS | clean | pass, pass | sign-off `drc`, `lvs` |
-| Static IR drop | 2% per rail | 1.49% on VDD (10.4 mV), 1.33% on VSS (9.3 mV) | sign-off `ir` |
+| Static IR drop | 2% per rail | 1.50% on VDD (10.5 mV), 1.32% on VSS (9.3 mV) | sign-off `ir` |
 | Throughput, full | at least 2.8 words a cycle each way | 2.903 spill, 2.903 fill | sign-off `goals` |
 | Coverage | 90% of lines and branches | 99.77% and 99.61% | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 90.0% and 75.0% | sign-off `mutants` |
 | Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim` |
 | Crossings | every crossing synchronized or listed with a reason | pass, 19 of 19, the header count and the index slots among them | sign-off `crossings` |
-| Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 26 s for the RTL proof | sign-off, `make equiv` |
-| Reset at minimum length and the reset repairs | every run passes | 21 of 21 on the RTL (16 reset runs and 5 directed benches); on the routed netlist 8 of 8 from an unknown start and 8 of 8 from a random start (seed 1, 66.6 min) | `make reset-check`, `reset-check-netlist` |
+| Equivalence | proved, clock gates as enables | sign-off `equiv` and `rtl` pass; `make equiv` 29 s for the RTL proof | sign-off, `make equiv` |
+| Reset at minimum length and the reset repairs | every run passes | 21 of 21 on the RTL (16 reset runs and 5 directed benches); on the routed netlist 8 of 8 from an unknown start and 8 of 8 from a random start (seed 1, 73.7 min) | `make reset-check`, `reset-check-netlist` |
 | Scan | every chain shifts | 8 chains, 24,851 flops | `make scan-flush` |
 
 What is open (`signoff/pending`):
 
-* The global routes end 7 and 4 tracks over the derated capacity of M2, on gcell edges with free
-  tracks at the pin edges of the third and fourth staging columns, and detailed routing leaves no
-  violation.
 * Two surviving mutants with no bench run that catches them: `group_bare[17]` inverted in the
   scheduler (from 1.2), and the input FIFO's taken pointer zeroed one edge early in scan_mode
   (from 1.3).
@@ -458,7 +452,7 @@ project check reads the rows of the surviving mutants.
 
 ## Known weaknesses
 
-* Eight mutants survive in the sign-off of 1.4 (run r26), five of them those of 1.2. In a
+* Eight mutants survive in the sign-off of 1.4 (run r27), five of them those of 1.2. In a
   decompression lane, an entry's clock gate with its clock inverted writes the entry half a cycle
   early with the same data, which no read in that cycle can see. In the scheduler, two mutants
   (`pushed_last`, `finished_last`) move the moment a waiting header is judged by one core cycle,
@@ -482,15 +476,15 @@ project check reads the rows of the surviving mutants.
   were ready at least 1 us before the choice, and foggy n+3 must start its first write within
   600 core cycles of fine n's last beat, a bound that the specification does not state. The
   workload run takes only dies 0 to 5 to foggy 2 and fine 0.
-* Margins are thin in places: on 1.4 hold at FF is +4.4 ps and setup in mode full at SS +31.2 ps
-  (run r26). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
+* Margins are thin in places: on 1.4 hold at FF is +3.9 ps and setup in mode full at SS +14.9 ps
+  (run r27). On 1.1 the global routes ended with no overflow only with soft placement blockages in the channels between
   the stacked FIFO register files (run r10), and by a few tracks over the inner edges of the
   staging rows, so a change of placement can bring back an overflow there (runs r05, r08).
 * A release that arrives after its group has been freed counts as the release of the next
   wordline in that slot (review row C8). This is unchanged from 1.0. The integration notes tell
   the sequencer to resend releases after an nfi reset only for groups still held, and no bench
   run sends a release to a freed group.
-* The bench runs take 86 s together in the sign-off's build of 1.4 (run r26), against the 40 s
+* The bench runs took 118 s together in the sign-off's build of 1.4 (run r27), against the 40 s
   it asks for, because the eight run-control scenarios of 1.1 share the twelve runs that a bench may have.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
@@ -506,16 +500,17 @@ project check reads the rows of the surviving mutants.
   next run will be the first on a layout with clock gates and spare cells. Run r15 exercised its
   repair rounds on ECO 1. The stage cannot size or split base cells.
 * `flow/route.tcl` times estimated wires in its `route_wns.txt`, since its extraction never
-  reaches the timer. On the layout of 1.4 it read +3.8 ps of hold at FF, where the sign-off's
-  extracted timing gave +4.4 ps, and on 1.3 +5.0 ps where the sign-off gave +2.7 ps (runs r25
-  and r26). A trial layout of 1.2 passed the flow with +5.1 ps and
+  reaches the timer. On the layout of 1.4 it read +7.3 ps of hold at FF, where the sign-off's
+  extracted timing gave +3.9 ps, and on 1.3 +5.0 ps where the sign-off gave +2.7 ps (runs r25
+  and r27). A trial layout of 1.2 passed the flow with +5.1 ps and
   missed hold by 0.35 ps in the sign-off (run r22).
 * Power recovery (`repair_timing -recover_power` after the tree and on the global routes) gained
   nothing measurable on the workload at TT, 45.74 mW with it against 45.67 mW without it on
   the same placement (run r21). It does not run after detailed routing.
-* The global routes end a few tracks over the derated capacity of M2 at single gcell edges that
-  have free tracks, at the pin edges of the staging columns. This stands open in
-  `signoff/pending` with its figure and cause (runs r22 and r26).
+* The global routes of 1.4 end without overflow with the placer's routability aim at 80% of
+  capacity; aimed at 90% they ended 3 and 2 tracks over, at the strap columns in the crossbar
+  below the north staging banks (run r27). A change of netlist or placement can bring overflow
+  back there.
 * Some clock gates can be stuck open without a bench run seeing it: the scheduler's group table,
   whose gates open on a superset of its events and whose bits keep their own holds, the AXI read
   data and the core register read data, which had no hold before, and the staging write data,
@@ -524,7 +519,7 @@ project check reads the rows of the surviving mutants.
   model passes an edge on an unknown enable.
 * The reset runs from a random start take about 8 to 10 minutes each on a netlist, so
   continuous integration runs the routed netlist from an unknown start only. The random-start
-  runs passed on the routed netlist of 1.4 with seed 1 only (8 of 8, run r26), and were not run
+  runs passed on the routed netlist of 1.4 with seed 1 only (8 of 8, run r27), and were not run
   for 1.2 or 1.3 or on the synthesized netlist of 1.4. The directed reset benches reach into the
   RTL by hierarchical name, so they run on the RTL only.
 * The directed reset benches add wire delay by forcing a synchronizer's input to a delayed copy
@@ -537,7 +532,7 @@ project check reads the rows of the surviving mutants.
   so the difference is bounded by reasoning, but no check measures it.
 * No spare cell has been used by an ECO yet. Linking a spare flop into a scan chain by metal
   alone (review item P3) is left to the first metal-only ECO.
-* The clock mux chain is 81.4 ps at SS in mode full on the routed layout of 1.4, against its
+* The clock mux chain is 81.8 ps at SS in mode full on the routed layout of 1.4, against its
   85 ps limit (`make check-clocks STAGE=final`), so one more cell in that chain would break it.
 * OpenROAD's timing passes no rising edge of scan_clk through the leg gates of the core clock
   mux, whose test enables scan_mode holds at 1 in mode shift, and so leaves every core_clk

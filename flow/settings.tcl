@@ -119,12 +119,10 @@ set scan_chains {core_clk 6 nfi_clk 1 pclk 1}
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : "uniform"}]
 
 # The second placement pass makes room for wires where its own global routes are crowded, and
-# aims the demand of those places at this share of their capacity. At the default of 1.0 its
-# last estimate still had the top 1% of the die 13% over the aim, and once the tree and the
-# repair buffers had come in, the routes of 1.4 ended 7 tracks over in the crossbar below the
-# pin edges of two north staging banks, where M5 straps take horizontal tracks. Aimed at 0.8, it
-# swelled the cells there until the top 5% lay under the aim, and both global routes ended
-# without overflow (run r27).
+# aims the demand there at this share of the capacity. The crossbar between the staging rows is
+# the most crowded part of the die, and the via stacks of the M5 straps there take horizontal
+# tracks. The clock tree and the repair buffers come in after placement, so the aim leaves a
+# fifth of the capacity for them (run r27).
 set routability_target 0.8
 
 # Clock wires are timed on M5, which has a third of the resistance that the platform assumes

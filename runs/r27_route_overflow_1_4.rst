@@ -110,7 +110,7 @@ Each ran on its own beside the sign-off, not through ``scripts/check_all.sh``.
 ================================= =============================================================
 Check                             Result
 ================================= =============================================================
-``scripts/check_route.py``        0 router DRC, 0 tracks over in both global routes, setup and hold met in all six scenes; on the layout of r26 it fails (7 and 4 tracks), since ``signoff/pending`` no longer lists the overflow
+``scripts/check_route.py``        0 router DRC, 0 tracks over in both global routes, setup and hold met in all six scenes; on the layout of r26 it fails (7 and 4 tracks), with no row and also with the row of 1.3 (``[figure first 2 tracks, incremental 1 tracks]``, ``worse than the 2 tracks listed``)
 ``make check-clocks STAGE=final`` core_clk insertion 309.3 ps at SS, skew 32.4 ps, mux chain 81.8 ps of 85; nfi_clk 297.4 ps, skew 18.3 ps
 ``make check-floorplan``          pass, 89 spare groups, farthest cell 19.9 um, 151.8 um2 (0.98%)
 ``make check-utilization``        62.4% with the spare cells, 62% to the nearest point (pass)

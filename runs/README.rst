@@ -227,7 +227,7 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0
      - 151.8 um2 of spare cells, 68.9% after routing
    * - `r27 <r27_route_overflow_1_4.rst>`_
-     - the layout of 1.4 again, with the placer's routability aim at 80% of capacity: both global routes end without overflow; whole sign-off with --record, SIGNOFF PASS; own checks passed
+     - the layout of 1.4 again, with the placer's routability aim at 80% of capacity: both global routes end without overflow; whole sign-off with --record and with --release, SIGNOFF PASS; own checks passed
      - +14.9 ps (sign-off)
      - 0
      - +3.9 ps (sign-off, every mode)

@@ -161,3 +161,33 @@ the same eight survivors. The wider spread of the crossbar cost setup slack in m
 ps on r26, on a path in the fill path's unpacker), where the worst path now runs within the
 spill path's packer. Hold at FF is 0.5 ps less than on r26, on another path: r26's ran along a
 scan chain into the AXI master.
+
+Release run
+-----------
+
+``signoff run signoff/rtb.toml --release -j 12 --out build/signoff/rtb14r27-release`` ran on the
+same layout from 05:01 to 06:33 UTC on 2026-12-26 and ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 436 s
+   PASS  slack        66 of 66 items passed, 569 s
+   PASS  routing      6 of 6 items passed, 2057 s
+   PASS  mutants      2 of 2 items passed, 3927 s
+   PASS  gatesim      24 of 24 items passed, 5496 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rtb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Continuous integration (``.ci/run`` with an empty environment apart from ``PATH``) ran alone on
+the machine in a clean clone of commit aee8f9a, whose flow differs from c5fa0ac only in a
+comment, and passed in 22.8 minutes (1,365 s): 17 passed, 0 failed, nothing open. Its layout
+step built the routed DEF of this run byte for byte.
+
+Not checked
+-----------
+
+The reset runs from a random start were not run on the synthesized netlist. ``make signoff`` was
+not run as one command from a clean checkout. A seed of the placer other than its default was
+not tried, so how far the kept aim stands from the edge of overflow rests on the tries above
+(0.9 ended 3 and 2 tracks over).
+

@@ -58,10 +58,16 @@ rtb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record. It ran
 05:01 UTC on 2026-12-26 and wrote `runs/signoff.csv`. The project's own checks of the same
 layout passed, each run on its own (run r27).
 
-The layout of run r27 is built from the RTL and constraints of commit 778686c and the flow of
-commit c5fa0ac, which later commits leave unchanged. `make signoff`, which chains the layout,
-the build of 1.1, the sign-off and the own checks, was not run as one command from a clean
-checkout; its parts ran as described here.
+`signoff run signoff/rtb.toml --release -j 12` on the same layout then gave SIGNOFF PASS rtb:
+30 passed, the record of `runs/signoff.csv` among them; not applicable: antenna, rebuilt,
+levels, faults. It ran from 05:01 to 06:33 UTC on 2026-12-26. Release 1.4 is declared on these
+runs. The layout of run r27 is built from the RTL and constraints of commit 778686c and the
+flow of commit c5fa0ac; later commits change only a comment of the flow. Continuous
+integration alone on the machine, in a clean clone of commit aee8f9a with an empty environment
+apart from `PATH`, passed in 22.8 minutes (1,365 s): 17 passed, 0 failed, nothing open. Its
+layout step built the routed DEF of run r27 byte for byte. `make signoff`, which chains the
+layout, the build of 1.1, the sign-off and the own checks, was not run as one command from a
+clean checkout; its parts ran as described here.
 
 | Target | Limit | Measured (run r27) | Source |
 |---|---|---|---|
@@ -489,11 +495,11 @@ project check reads the rows of the surviving mutants.
   A watchdog in one scenario ends its whole run, so later scenarios of that run are not reached.
   At gate level on the routed netlists the run `foggy_fine` alone takes 53 to 78 minutes a seed
   (run r17), so the sign-off configurations give every tool six times its default time.
-* The project checks of `make check`, which CI runs, took 16.9 minutes (1,011 s, 17 passed, 0
-  failed) in a clean clone of commit 69920fe on a machine running nothing else, and 28.2
+* The project checks of `make check`, which CI runs, took 22.8 minutes (1,365 s, 17 passed, 0
+  failed) in a clean clone of commit aee8f9a on a machine running nothing else, and 28.2
   minutes for 1.3 in a clean clone of commit 7b4bdcb, against the 30-minute aim (runs r25 and
-  r26). The function checks with the mutants (971 s on 1.4) set the pace, beside the layout
-  (462 s) and the routed checks. Their time varies by half from run to run, so a slower machine
+  r27). The function checks with the mutants (1,313 s on 1.4) set the pace, beside the layout
+  (715 s) and the routed checks. Their time varies by half from run to run, so a slower machine
   or a larger bench could pass 30 minutes.
 * The ECO stage (`flow/eco.tcl`) has not run since ECO 1 left the main line. No change file
   for the 1.2, 1.3 or 1.4 database exists, so continuous integration does not run the stage, and its

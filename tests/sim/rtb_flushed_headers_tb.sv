@@ -1,4 +1,5 @@
-// Several page headers flushed by one nfi reset
+// Page headers flushed by an nfi reset: several by one reset, and several resets in one
+// run of the core
 module rtb_flushed_headers_tb;
 
   timeunit 1ns;
@@ -122,6 +123,21 @@ module rtb_flushed_headers_tb;
       fail($sformatf("%0d of %0d pages delivered", pages_out, count));
   endtask
 
+  // pages delivered since the last core reset, as CNT_DELIVERED counts them
+  int delivered_in_run;
+
+  // START again after the STOP that ended the case before, with no reset, so that the
+  // header count, the index ring and the slot of ingress carry on from that case
+  task automatic start_again();
+    send_queue.delete();
+    hold_page = -1;
+    axi_awready = 1;
+    expect_register("STATUS before START", ADDR_STATUS, STATUS_IDLE);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_write(ADDR_GROUP_SEL, GROUP);
+    expect_register("STATUS after START", ADDR_STATUS, STATUS_RUNNING);
+  endtask
+
   // all three resets, then the mode's clock, START and the group selected
   task automatic restart(bit low_mode);
     rst_core_n = 0;
@@ -153,8 +169,10 @@ module rtb_flushed_headers_tb;
   // and the last page gets its header and as many beats as wp_in takes. Page cut_page is
   // reported and its report cleared, then the nfi domain is reset. The sequencer then
   // does its duties: the release again, page cut_page again for its own report, and the
-  // page that FIRST_ERROR names with every page whose header was sent after it.
-  task automatic run_case(bit low_mode, int warm_groups, int flushed, int cut_beats);
+  // page that FIRST_ERROR names with every page whose header was sent after it. With
+  // same_run set, the case follows the case before in the same run of the core: no reset
+  // but the nfi reset, and the mode is the one of that case.
+  task automatic run_case(bit low_mode, int warm_groups, int flushed, int cut_beats, bit same_run = 0);
     logic [31:0] irq;
     logic [31:0] first_error;
     int cut_page = LAST_PAGE - flushed;
@@ -164,11 +182,17 @@ module rtb_flushed_headers_tb;
     int warm_die;
     realtime stall_start;
 
-    case_name = $sformatf("mode %s, %0d warm-up groups, %0d headers after a page cut at %0d beats",
-                          low_mode ? "low" : "full", warm_groups, flushed, cut_beats);
+    case_name = $sformatf("mode %s, %0d warm-up groups, %0d headers after a page cut at %0d beats%s",
+                          low_mode ? "low" : "full", warm_groups, flushed, cut_beats,
+                          same_run ? ", same core run as the case before" : "");
     case_errors = 0;
     cases++;
-    restart(low_mode);
+    if (same_run) begin
+      start_again();
+    end else begin
+      restart(low_mode);
+      delivered_in_run = 0;
+    end
     handed_over.delete();
     next_page_of.delete();
     in_page = 0;
@@ -261,7 +285,8 @@ module rtb_flushed_headers_tb;
     wait_pages_out(GROUP_PAGES * (warm_groups + 1));
     apb_write(ADDR_CTRL, 32'h2);
     wait_register("STATUS after STOP", ADDR_STATUS, '1, STATUS_IDLE, IDLE_LIMIT);
-    expect_register("CNT_DELIVERED", ADDR_CNT_DELIVERED, GROUP_PAGES * (warm_groups + 1));
+    delivered_in_run += GROUP_PAGES * (warm_groups + 1);
+    expect_register("CNT_DELIVERED", ADDR_CNT_DELIVERED, delivered_in_run);
     expect_register("CNT_DROPPED", ADDR_CNT_DROPPED, 0);
     expect_register("GROUP_STATUS at the end", ADDR_GROUP_STATUS, 0);
     expect_register("IRQ_STATUS at the end", ADDR_IRQ_STATUS, 0);
@@ -311,6 +336,22 @@ module rtb_flushed_headers_tb;
       int flushed = 16 - count % 16;
       run_case(slot % 2, count / 16, flushed, (flushed <= 5) ? 10 : 0);
     end
+
+    // Several nfi resets in one run of the core, with no core reset between them. Each flush
+    // steps the count and the slot of ingress past the headers it flushed, and the next flush
+    // reads its first header from where that step ended, after the headers taken since.
+    // The first flush of each run comes after headers were taken, so the step starts from
+    // a count and a slot that are not zero, and the headers of each run pass both the 66
+    // slots and the 128 of the count.
+    run_case(0, 0, 5, 10);
+    run_case(0, 0, 3, 10, 1);
+    run_case(0, 1, 2, 10, 1);
+    run_case(0, 2, 14, 0, 1);
+    run_case(0, 0, 1, 10, 1);
+    run_case(1, 2, 5, 10);
+    run_case(1, 0, 14, 0, 1);
+    run_case(1, 3, 7, 0, 1);
+    run_case(1, 0, 2, 10, 1);
 
     $display("reset-check: flushed_headers: %0d cases, %0d errors", cases, errors);
     $display("reset-check: %s", errors == 0 ? "PASS" : "FAIL");

@@ -234,3 +234,11 @@ is written by ``signoff run signoff/rtb.toml --record``, which later runs compar
      - 0 and 0 tracks
      - 0
      - 151.8 um2 of spare cells, 68.5% after routing
+   * - `r28 <r28_flushed_headers_same_run.rst>`_
+     - the directed bench of flushed page headers adds cases in which nfi resets follow each other in one run of the core; it fails with ingress's step past the flushed headers written as a sum and passes on the RTL of 1.4; RTL and layout unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -42,7 +42,8 @@ and the INPUT_ABORT of the reset names the first header that ingress never took.
 then names the earliest page that the reset lost, and the sequencer's duties of the integration
 notes bring every flushed page back (interface document, section Resets; run r26). The directed
 bench `flushed_headers` of `make reset-check` fails on the RTL of 1.3 (45 errors in 10 cases)
-and passes on 1.4 (76 cases, among them one for each slot of the ring).
+and passes on 1.4 (85 cases, among them one for each slot of the ring and seven that follow an
+earlier flush in the same run of the core; run r28).
 
 The RTL is frozen at commit 778686c (section RTL freeze). `make gds THREADS=8` builds the layout
 with the flow of 1.3 and one placement setting of commit c5fa0ac: the second placement pass aims
@@ -469,7 +470,7 @@ project check reads the rows of the surviving mutants.
   wire delay can see (`signoff/pending`). The two of 1.4 are in the header index ring (one
   slot's gate enable inverted, the write slot's wrap inverted), which the locked bench never
   reads after several flushed headers. The directed bench `flushed_headers` fails on both (6 and
-  350 errors), but the sign-off's mutant runs take only the locked bench.
+  17,317 errors in 85 cases, run r28), but the sign-off's mutant runs take only the locked bench.
 * Two crossings are listed with a reason and not verified by the crossings check: the immediate
   assertion of each synchronized reset into the synchronous resets of its domain, and the clock
   mux's select gated by the other leg's enable. The bench runs `reset_min` and `mode_switch`

@@ -53,3 +53,8 @@ ring: write slot's wrap at 65 inverted       85 cases, 17,317 errors (350 with t
 The RTL, the constraints and the layout are unchanged; no layout or sign-off was run for this
 record. The two ring faults are sign-off mutants that survive the locked bench (README, Known
 weaknesses); the ingress fault is not one of the sign-off's mutants.
+
+Continuous integration (``.ci/run`` with an empty environment apart from ``PATH``) ran alone on
+the machine in a clean clone of commit 5ff35d1 and passed in 23.0 minutes (1,381 s): 17 passed,
+0 failed, nothing open; ``make reset-check`` there ran the bench's 85 cases with 0 errors, and the
+layout step built the routed DEF of run r27 byte for byte.
